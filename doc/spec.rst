@@ -63,8 +63,10 @@ The stages, per real and imaginary part:
 
 The iterates carry one integer bit more than the inputs because Jacobi values
 of normal data exceed the input range. Inputs are scaled so that the diagonal
-of A is near 0.5 (d_k near 2) and y stays below 0.5 in magnitude; the
-reference model reports the clipping rate of its workload at that scale.
+of A is near 0.5 (d_k near 2). With QPSK symbols at half scale, about 2% of
+the parts of y then reach 0.5, and none reach 0.75. The reference model
+reports the clipping rate of its workload at that scale (`Farsund-DET
+reference model`).
 
 Schedule
 --------
