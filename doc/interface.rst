@@ -279,8 +279,9 @@ byte read as 0 and ignore writes.
 Weight table
 ------------
 
-The core uses a copy of the node's weight table. A commit sets TABLE_VALID
-and COMMIT_PENDING. The core fetches the table when it sees COMMIT_PENDING,
+The core uses a copy of the node's weight table. A write to any WEIGHT
+register clears TABLE_VALID, and a commit sets TABLE_VALID and
+COMMIT_PENDING, so a table that is being rewritten is never fetched. The core fetches the table when it sees COMMIT_PENDING,
 and after every core reset. A fetch takes the nine weights and TABLE_VALID as
 they stand when the node answers, and clears COMMIT_PENDING at that moment.
 A copy with TABLE_VALID = 0 is dropped and the core keeps its table.
@@ -332,6 +333,7 @@ a weight table that changes in flight       vectors keep the table of their admi
 a core reset during a Gram load             the load is lost; the port waits for address 0
 a core reset during an MF vector            the rest of the vector is discarded up to the
                                             next beat 0
-a ring reset during a weight fetch          the core gets a copy with TABLE_VALID = 0, drops
-                                            it and keeps its table
+a ring reset during a weight fetch          before the node answers: the core gets a copy with
+                                            TABLE_VALID = 0, drops it and keeps its table;
+                                            after it: the core takes the copy made before
 =========================================== ================================================
