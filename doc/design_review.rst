@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each working concrete cases through it. A second
+reading of the plan and the requirements later added the cases S1 to S3. The
+table keeps every fault that was shown, the fix now in the specification, and
+the testbench run or flow step that covers it. Runs are named by their
+``+test=`` argument in the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Iteration 2 reads x(i-2) = x(0) from iterate B, which still holds x(2)
+       of the slot's previous subcarrier, or power-up contents. With
+       wc_2 > 0 the error reaches x(2) and x(3).
+     - high
+     - The broadcast forces x(i-2) to zero at iterations 1 and 2; B is read
+       only at iteration 3.
+     - ``lowrate`` (a slot reused while its old x(2) is nonzero); gate
+       simulation from random and all-ones starts (with the first full
+       layout pass)
+   * - R2
+     - Tile k latches d_k, y_k and its iterate entries at cycle c+3, and the
+       next subcarrier overwrites them at cycle 11 + k/2, before the
+       residual, Jacobi step and blend use them. 12 of 16 rows are wrong with
+       four positions busy, and the slot weights have the same fault.
+     - high
+     - The tile double-buffers the latched set and the weights, changing
+       over when the slot's last accumulate finishes.
+     - ``workload`` with all four positions busy, all 16 rows compared
+       bit-exact with the reference model
+   * - R3
+     - Jacobi values of normal data exceed Q1.15: QPSK at half scale clips 2%
+       of values at iteration 1, and 41% of vectors have a clipped entry.
+     - medium
+     - z is kept at Q3.15 inside the tile, iterates are stored as Q2.14,
+       and the specification states the input scale.
+     - the reference model's clipping report; ``saturation`` (full-scale
+       entries, largest d_k and weights)
+   * - R4
+     - The final iterate drained from A had 32 free read cycles in 96
+       against 32 needed, so any ``sym_ready`` stall at full input rate
+       lowered the rate for good.
+     - low
+     - x(3) overwrites x(2) in B, so the drain has 64 free read cycles in
+       96.
+     - ``stalls`` (periodic ``sym_ready`` stalls at full input rate, interval
+       measured)
+   * - R5
+     - Weights held only in the core domain: a core reset alone silently
+       returns to plain Jacobi, and ring writes while the core is in reset
+       are lost, since the ring has no flow control.
+     - high
+     - The weights and control registers live in the ring node, cleared only
+       by a ring reset. The core fetches a copy after every core reset and
+       ``mf_ready`` stays low until it has arrived.
+     - ``core_reset``, ``ring`` (weights written and committed while the
+       core is in reset), ``resets``
+   * - R6
+     - A core reset during beat 5 of an MF vector: after the reset, beats 5
+       to 7 of that vector and 0 to 4 of the next form one vector, and every
+       later vector and ``mf_release`` are shifted.
+     - high
+     - ``mf_beat`` and ``sym_beat`` carry the column pair index. After a core
+       reset the MF port discards beats until ``mf_beat`` = 0.
+     - ``core_reset`` (a core reset in each beat of an MF vector)
+   * - R7
+     - ``sym_ready`` arrives 578 ps into the cycle and must steer the output
+       stage in the same cycle; a skid buffer cannot decouple an input
+       ready.
+     - medium
+     - The symbol output stage sits at the east edge; ``sym_ready`` drives
+       only its load enables through a budgeted buffer tree.
+     - sign-off timing of ``sym_ready`` at SS (with the first full layout
+       pass); ``stalls`` with random ``sym_ready``
+   * - R8
+     - A slot-aligned clock gate on the lanes, with position 1 empty, freezes
+       column pairs 5 to 7 of slot 0 in the multiplier stages, and the
+       residual reads a partial sum.
+     - medium
+     - Each lane stage is enabled by a valid bit that travels with its
+       column pair.
+     - ``lowrate`` (start-up and empty positions, bit-exact)
+   * - R9
+     - Bit-aligned operand pins with full y and x(i-2) column pairs and the
+       weights put 11 pins in each 0.27 um row of the recurrence, beyond the
+       five M4 tracks of a row.
+     - medium
+     - Tile k receives only entry k mod 2 of y and x(i-2); the lanes and the
+       two recurrence slices use separate bands of rows.
+     - the slice placement report; a routed tile with no router violations
+       at the west edge (with the first full layout pass)
+   * - R10
+     - One scan chain per tile cannot hold its 1,200 to 1,600 flops within
+       500 a chain.
+     - low
+     - Each tile has five chains; the top's scan ports follow (96 chains).
+     - the floorplan and scan check in CI; the scan shift simulation (with
+       the first full layout pass)
+   * - S1
+     - A sender has delivered beats 0 to 299 of a 512-beat load when the core
+       alone is reset. It goes on with beats 300 to 511 and ``gram_last``,
+       and the bank becomes FULL with blocks that this load never wrote.
+     - high
+     - Every load starts at address 0. After a core reset and after every
+       ``gram_last`` the port discards beats, ``gram_last`` included, until
+       address 0 arrives.
+     - ``banks`` (a load cut by a core reset whose remainder must never
+       complete a bank)
+   * - S2
+     - Beats carry full addresses, so a sender may write by rows, but a macro
+       word needs beats 2m and 2m+1 of one column pair together, and the
+       macros have no write mask. Row order joins halves of different words.
+     - medium
+     - Beats 2m and 2m+1 of a word must come one after the other, even beat
+       first. A beat that breaks the order is discarded. The testbench
+       asserts the order on its own traffic.
+     - ``banks`` (beat-order violations); the bench's assertion in every run
+   * - S3
+     - Four identical instances share one daisy-chained ring with no way to
+       address one of them; a weight write for one carrier changes the
+       other, and a node that samples the byte after its strobe synchronizer
+       can take a later byte.
+     - high
+     - Hop-count addressing (act at zero, else decrement and forward), a
+       transition-coded strobe, and a minimum byte spacing of 8 ring clock
+       cycles at the master.
+     - ``ring`` (hop counts through the node); the two-instance ring chain
+       testbench
