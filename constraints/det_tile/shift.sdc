@@ -1,0 +1,41 @@
+# core clock at the scan shift rate
+set core_period 10000
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# scan enable
+# scan_en is high for the whole shift, so the flops take their scan inputs and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# scan inputs and the rest of the data inputs
+set port_share [expr {0.40 * $core_period}]
+set port_hold 15
+set data_inputs [get_ports {row_data[*] bcast_* core_rst_n scan_in[*]}]
+set_input_delay {*}$outside -max $port_share $data_inputs
+set_input_delay {*}$outside -min $port_hold $data_inputs
+
+# tile index
+# tile_index is a strap that the top ties to the tile's number. It never switches, but it is registered at the pin
+# like the operands and gets their budget, so that the pin register's path has a bound.
+set strap_inputs [get_ports {tile_index[*]}]
+set_input_delay {*}$outside -max $port_share $strap_inputs
+set_input_delay {*}$outside -min $port_hold $strap_inputs
+
+# scan outputs and results
+set data_outputs [get_ports {res_data[*] res_valid scan_out[*]}]
+set_output_delay {*}$outside -max $port_share $data_outputs
+set_output_delay {*}$outside -min 0 $data_outputs
