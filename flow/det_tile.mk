@@ -6,17 +6,18 @@ TILE := det_tile
 TILE_DIR := build/$(TILE)
 TILE_RTL := rtl/det_pkg.sv rtl/det_clock_gate.sv rtl/det_cmac.sv rtl/det_recur.sv rtl/det_tile.sv
 TILE_SDC := constraints/$(TILE)/func.sdc
+TILE_SIGNAL_LAYERS := M2-M5
 TILE_COMMON := flow/common/load.tcl flow/common/kit.mk tools/tools.mk
 
 # settings that every layout stage reads
-tile_env = TOP=$(TILE) SDC=$(TILE_SDC) SIGNAL_LAYERS=M2-M5 SCAN_ENABLE=scan_en SCAN_CHAINS=core_clk:0-4 \
+tile_env = TOP=$(TILE) SDC=$(TILE_SDC) SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) SCAN_ENABLE=scan_en SCAN_CHAINS=core_clk:0-4 \
            STAGE_DIR=$(TILE_DIR)/$(1) DESIGN_IN=$(2)
 tile_stage = mkdir -p $(TILE_DIR)/$(1) && $(4) $(call tile_env,$(1),$(2)) \
              $(PNR_RUN) -log $(TILE_DIR)/$(1)/$(1)$(5).log $(3) > /dev/null \
              || { tail -20 $(TILE_DIR)/$(1)/$(1)$(5).log; false; }
 
 .PHONY: $(TILE) $(TILE)-synth $(TILE)-floorplan $(TILE)-pdn $(TILE)-scan $(TILE)-gplace $(TILE)-slice \
-        $(TILE)-place $(TILE)-views $(TILE)-equiv $(TILE)-picture
+        $(TILE)-place $(TILE)-views $(TILE)-equiv $(TILE)-equiv-gplace $(TILE)-picture
 
 $(TILE): $(TILE)-place $(TILE)-views $(TILE)-equiv
 
@@ -107,4 +108,16 @@ $(TILE_DIR)/equiv/pass: $(TILE_DIR)/stamps/equiv
 	rm -f $@
 	EQUIV_CLOCKS=core_clk EQUIV_CONSTANTS="scan_en: 0" EQUIV_SCAN_OUT=scan_out SYNTH_STAGES=$(TILE_DIR)/synth/stages \
 	    $(EQUIV_RUN) $(TILE) $(TILE_DIR)/equiv $(TILE_DIR)/place/$(TILE).v $(TILE_RTL)
+	touch $@
+
+# the same proof on the globally placed netlist, the last one that CI builds
+$(TILE)-equiv-gplace: $(TILE_DIR)/equiv_gplace/pass
+$(TILE_DIR)/gplace/$(TILE).v: $(TILE_DIR)/gplace/$(TILE).odb ;
+$(TILE_DIR)/stamps/equiv_gplace: $(TILE_DIR)/gplace/$(TILE).v $(TILE_DIR)/synth/$(TILE).v $(TILE_RTL) tools/equiv.sh \
+                                 tools/equiv.yaml FORCE
+	$(content_stamp)
+$(TILE_DIR)/equiv_gplace/pass: $(TILE_DIR)/stamps/equiv_gplace
+	rm -f $@
+	EQUIV_CLOCKS=core_clk EQUIV_CONSTANTS="scan_en: 0" EQUIV_SCAN_OUT=scan_out SYNTH_STAGES=$(TILE_DIR)/synth/stages \
+	    $(EQUIV_RUN) $(TILE) $(TILE_DIR)/equiv_gplace $(TILE_DIR)/gplace/$(TILE).v $(TILE_RTL)
 	touch $@

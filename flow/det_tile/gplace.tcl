@@ -26,3 +26,4 @@ report_wns -digits 1
 
 write_db [file join $out_dir $::env(TOP).odb]
 write_def [file join $out_dir $::env(TOP).def]
+write_verilog [file join $out_dir $::env(TOP).v]

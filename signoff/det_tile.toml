@@ -1,0 +1,39 @@
+include = "signoff/det_tile.limits.toml"
+design = "designs/det_tile.json"
+
+[files]
+synth = "build/det_tile/synth/det_tile.v"
+def = "build/det_tile/final/det_tile.def"
+gds = "build/det_tile/final/det_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/det_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/det_tile/shift.sdc"]
+
+# every input goes to a pin register and every output leaves one, so the top's launch register and
+# its wire take 40% of the period on each side (the derivation is in the specification)
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.015, 0.3556]
+output_ns = [0.0, 0.3556]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.015, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
