@@ -48,6 +48,9 @@
   "bench": {
     "top": "farsund_det_tb",
     "files": [
+      "tb/det_ref_pkg.sv",
+      "tb/det_core_agent.sv",
+      "tb/det_ring_master.sv",
       "tb/farsund_det_tb.sv"
     ],
     "inc": [],

@@ -1,0 +1,74 @@
+{
+  "top": "det_tile",
+  "files": [
+    "rtl/det_pkg.sv",
+    "rtl/det_clock_gate.sv",
+    "rtl/det_cmac.sv",
+    "rtl/det_recur.sv",
+    "rtl/det_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "farsund_det_tb",
+    "files": [
+      "rtl/det_pkg.sv",
+      "rtl/det_sync.sv",
+      "rtl/det_clock_gate.sv",
+      "rtl/det_sram_64x256.sv",
+      "rtl/det_rf_128x64.sv",
+      "rtl/det_ring_node.sv",
+      "rtl/det_skid_buffer.sv",
+      "rtl/det_gram_store.sv",
+      "rtl/det_iter_store.sv",
+      "rtl/det_bcast.sv",
+      "rtl/det_seq.sv",
+      "rtl/det_mf_in.sv",
+      "rtl/det_sym_out.sv",
+      "rtl/det_loop_check.sv",
+      "rtl/farsund_det.sv",
+      "tb/det_ref_pkg.sv",
+      "tb/det_core_agent.sv",
+      "tb/det_ring_master.sv",
+      "tb/farsund_det_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_tile_0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/farsund_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/det_tile.mk",
+    "sdc": [
+      "constraints/det_tile/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

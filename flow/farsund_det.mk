@@ -1,0 +1,101 @@
+include tools/tools.mk
+include flow/common/kit.mk
+include flow/common/stamp.mk
+
+TOP_NAME := farsund_det
+TOP_DIR := build/$(TOP_NAME)
+TOP_RTL := rtl/det_pkg.sv rtl/det_sync.sv rtl/det_clock_gate.sv rtl/det_skid_buffer.sv \
+           rtl/det_sram_64x256.sv rtl/det_rf_128x64.sv rtl/det_ring_node.sv rtl/det_gram_store.sv \
+           rtl/det_iter_store.sv rtl/det_bcast.sv rtl/det_seq.sv rtl/det_mf_in.sv rtl/det_sym_out.sv \
+           rtl/det_loop_check.sv rtl/farsund_det.sv
+TOP_SDC := constraints/$(TOP_NAME)/func.sdc
+TOP_COMMON := flow/common/load.tcl flow/common/kit.mk tools/tools.mk flow/$(TOP_NAME).mk $(TOP_SDC)
+
+# the tile is a macro here, by the views that the tile flow writes
+TOP_TILE_VIEWS := build/det_tile/views
+# The SRAMs have a typical view only, which serves both corners. The FF corner reads a run-time copy under a
+# library name of its own, because one library can't be read into two corners.
+TOP_SRAMS := fakeram7_64x256 fakeregfile_128x64
+TOP_SRAM_LEFS := $(foreach sram,$(TOP_SRAMS),$(KIT_PLATFORM_DIR)/lef/$(sram).lef)
+TOP_SRAM_SS_LIBS := $(foreach sram,$(TOP_SRAMS),$(KIT_LIB_DIR)/$(sram).lib)
+TOP_SRAM_FF_LIBS := $(foreach sram,$(TOP_SRAMS),$(TOP_DIR)/srams/$(sram)_ff.lib)
+TOP_LEFS := $(TOP_SRAM_LEFS) $(TOP_TILE_VIEWS)/det_tile.lef
+TOP_SS_LIBS := $(TOP_TILE_VIEWS)/det_tile_ss.lib $(TOP_SRAM_SS_LIBS)
+TOP_FF_LIBS := $(TOP_TILE_VIEWS)/det_tile_ff.lib $(TOP_SRAM_FF_LIBS)
+TOP_VIEWS := $(TOP_TILE_VIEWS)/det_tile.lef $(TOP_TILE_VIEWS)/det_tile_ss.lib $(TOP_TILE_VIEWS)/det_tile_ff.lib \
+             $(TOP_SRAM_FF_LIBS)
+
+# settings that every layout stage reads
+top_env = TOP=$(TOP_NAME) SDC=$(TOP_SDC) SIGNAL_LAYERS=M2-M7 STAGE_DIR=$(TOP_DIR)/$(1) DESIGN_IN=$(2) \
+          EXTRA_LEFS="$(TOP_LEFS)" EXTRA_SS_LIBS="$(TOP_SS_LIBS)" EXTRA_FF_LIBS="$(TOP_FF_LIBS)" \
+          SCAN_ENABLE=scan_en SCAN_CHAINS="core_clk:80-94 ring_clk:95" SCAN_NOT_LAST='*stage1*'
+top_stage = mkdir -p $(TOP_DIR)/$(1) && $(call top_env,$(1),$(2)) \
+            $(PNR_RUN) -log $(TOP_DIR)/$(1)/$(1).log $(3) > /dev/null
+
+.PHONY: $(TOP_NAME) $(TOP_NAME)-synth $(TOP_NAME)-floorplan $(TOP_NAME)-pdn \
+        $(TOP_NAME)-scan $(TOP_NAME)-gplace $(TOP_NAME)-place $(TOP_NAME)-picture
+
+$(TOP_NAME): $(TOP_NAME)-place $(TOP_NAME)-picture
+
+# SRAM views for the FF corner
+$(TOP_DIR)/srams/%_ff.lib: $(KIT_LIB_DIR)/%.lib
+	mkdir -p $(dir $@)
+	sed 's/^library(\(.*\))/library(\1_ff)/' $< > $@
+
+# synthesis of the top's own logic, the tile and the SRAMs by their Liberty
+$(TOP_NAME)-synth: $(TOP_DIR)/synth/$(TOP_NAME).v
+$(TOP_DIR)/stamps/synth: $(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS) tools/synth.tcl flow/common/kit.mk tools/tools.mk FORCE
+	$(content_stamp)
+$(TOP_DIR)/synth/$(TOP_NAME).v: $(TOP_DIR)/stamps/synth
+	mkdir -p $(TOP_DIR)/synth
+	KIT_SS_LIBS="$(KIT_SS_LIBS) $(TOP_SS_LIBS)" KIT_CELL_LEFS="$(KIT_CELL_LEFS) $(TOP_LEFS)" \
+	    $(SYNTH_RUN) $(TOP_NAME) $(TOP_DIR)/synth $(TOP_SDC) $(TOP_RTL) 2> $(TOP_DIR)/synth/synth.log
+	cat $(TOP_DIR)/synth/counts.rpt
+
+# floorplan: die, tiles, macros, rows, taps, keep-outs and pins
+$(TOP_NAME)-floorplan: $(TOP_DIR)/floorplan/$(TOP_NAME).odb
+$(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/synth/$(TOP_NAME).v flow/$(TOP_NAME)/floorplan.tcl $(TOP_VIEWS) \
+                             $(TOP_COMMON) FORCE
+	$(content_stamp)
+$(TOP_DIR)/floorplan/$(TOP_NAME).odb: $(TOP_DIR)/stamps/floorplan
+	$(call top_stage,floorplan,$(TOP_DIR)/synth/$(TOP_NAME).v,flow/$(TOP_NAME)/floorplan.tcl)
+	cat $(TOP_DIR)/floorplan/floorplan.rpt
+
+# power grid
+$(TOP_NAME)-pdn: $(TOP_DIR)/pdn/$(TOP_NAME).odb
+$(TOP_DIR)/stamps/pdn: $(TOP_DIR)/floorplan/$(TOP_NAME).odb flow/$(TOP_NAME)/pdn.tcl $(TOP_COMMON) FORCE
+	$(content_stamp)
+$(TOP_DIR)/pdn/$(TOP_NAME).odb: $(TOP_DIR)/stamps/pdn
+	$(call top_stage,pdn,$(TOP_DIR)/floorplan/$(TOP_NAME).odb,flow/$(TOP_NAME)/pdn.tcl)
+
+# scan flops in place of the plain ones
+$(TOP_NAME)-scan: $(TOP_DIR)/scan/$(TOP_NAME).odb
+$(TOP_DIR)/stamps/scan: $(TOP_DIR)/pdn/$(TOP_NAME).odb flow/$(TOP_NAME)/scan.tcl flow/common/scan_cells.tcl \
+                        $(TOP_COMMON) FORCE
+	$(content_stamp)
+$(TOP_DIR)/scan/$(TOP_NAME).odb: $(TOP_DIR)/stamps/scan
+	$(call top_stage,scan,$(TOP_DIR)/pdn/$(TOP_NAME).odb,flow/$(TOP_NAME)/scan.tcl)
+
+# global placement and chains
+$(TOP_NAME)-gplace: $(TOP_DIR)/gplace/$(TOP_NAME).odb
+$(TOP_DIR)/stamps/gplace: $(TOP_DIR)/scan/$(TOP_NAME).odb flow/$(TOP_NAME)/gplace.tcl flow/common/scan_stitch.tcl \
+                          $(TOP_COMMON) FORCE
+	$(content_stamp)
+$(TOP_DIR)/gplace/$(TOP_NAME).odb: $(TOP_DIR)/stamps/gplace
+	$(call top_stage,gplace,$(TOP_DIR)/scan/$(TOP_NAME).odb,flow/$(TOP_NAME)/gplace.tcl)
+	cat $(TOP_DIR)/gplace/chains.rpt
+
+# repair, detailed placement and reports
+$(TOP_NAME)-place: $(TOP_DIR)/place/$(TOP_NAME).odb
+$(TOP_DIR)/stamps/place: $(TOP_DIR)/gplace/$(TOP_NAME).odb flow/$(TOP_NAME)/place.tcl flow/common/reports.tcl \
+                         $(TOP_COMMON) FORCE
+	$(content_stamp)
+$(TOP_DIR)/place/$(TOP_NAME).odb: $(TOP_DIR)/stamps/place
+	$(call top_stage,place,$(TOP_DIR)/gplace/$(TOP_NAME).odb,flow/$(TOP_NAME)/place.tcl)
+	cat $(TOP_DIR)/place/summary.rpt
+
+# picture of the placed top
+$(TOP_NAME)-picture: $(TOP_DIR)/place/$(TOP_NAME).png
+$(TOP_DIR)/place/$(TOP_NAME).png: $(TOP_DIR)/place/$(TOP_NAME).odb flow/$(TOP_NAME)/picture.tcl
+	DEF_IN=$(TOP_DIR)/place/$(TOP_NAME).def PICTURE=$@ EXTRA_LEFS="$(TOP_LEFS)" \
+	    $(VIEWER_RUN) flow/$(TOP_NAME)/picture.tcl > $(TOP_DIR)/place/picture.log
