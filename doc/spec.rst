@@ -181,3 +181,116 @@ The only crossings between the two clocks are the weight fetch:
 
 A reset on either side returns that side's handshake signal to low, and the
 other side completes the four phases from there.
+
+Sizes
+-----
+
+The number of multiply-accumulate lanes a tile (MACS_PER_TILE) was set at
+the first synthesis at 889 ps:
+
+=============================== =========== ==================================
+design                          cells       against the estimate
+=============================== =========== ==================================
+tile with two lanes             16,320      25,000 (35% below)
+one lane alone                  3,563
+tile with one lane (estimate)   12,757      25,000 (49% below)
+top level's own logic           15,168      12,000 (26% above)
+=============================== =========== ==================================
+
+Two lanes come nearest the estimate, so MACS_PER_TILE is 2 and an iteration
+takes 8 cycles. The tile is still 35% below the estimate with two lanes. The
+tile has 1,989 flops and the top's own logic 6,208.
+
+Tile floorplan
+--------------
+
+The outline follows from the synthesized area at the specification's 58%
+starting utilization, with every flop counted at the size of its scan twin:
+
+=============================== ======================================
+quantity                        value
+=============================== ======================================
+synthesized cell area           2,031.1 um2
+with scan flops                 2,176.1 um2
+core at 58%                     3,751.8 um2
+core, height 1.2 times width    56.052 x 66.960 um (248 rows, 1,038 sites)
+die, 1.08 um margin             58.212 x 69.120 um, aspect 1:1.19
+=============================== ======================================
+
+The tile is drawn with its spine edge to the south. The lanes and the two
+recurrence slices take their own bands of rows, from the south edge up: lane
+0 (rows 0 to 58), the residual with the Jacobi step (59 to 114), lane 1
+(115 to 173) and the blend (174 to 247). Inside a band every register of bit
+b of a sum sits in the row of that bit, and the real and imaginary parts and
+each operand stand in columns of their own. Each operand pin sits on the west
+edge at the row of its bit, with at most four pins in one row (a row of
+0.27 um holds five M4 tracks). The results leave on the east edge, and the
+clock, reset, strap and scan pins are on the south edge.
+
+Signals are routed on M2 to M5 above the cells' own M1. The grid has M1 and
+M2 rails, M5 and M6 straps, and supply pins on M6, which the top joins from
+above.
+
+Top floorplan
+-------------
+
+The die is built from the tile outline, the channels and the spine:
+
+============ =================================================================
+dimension    derivation
+============ =================================================================
+width        2 x 11.664 (edges) + 8 x 58.212 (tiles) + 7 x 11.664 (channels)
+             = 570.672 um
+height       2 x 1.080 (edges) + 2 x 69.120 (tiles) + 52.920 (spine, 196 rows)
+             = 193.320 um
+============ =================================================================
+
+Two rows of eight tiles lie either side of the horizontal spine. The north
+row is placed R0 and the south row MX, so every tile's south edge faces the
+spine. Tile k sits in column 2(k/4) + (k mod 2), north if k mod 4 is below 2,
+so that Gram macro pair m, which holds rows 4m to 4m+3, lies in the spine
+under columns 2m and 2m+1, the four tiles that read it. The two macros of a
+pair face each other's pin edge across a 12.96 um strip that holds the bank
+select and the macro output registers. The west iterate copy stands between
+pairs 0 and 1, and the east copy between pairs 2 and 3. The channels between
+tiles (11.664 um) carry each tile's operand bus from the spine to its west
+edge and its results back.
+
+The Gram and MF ports enter on the west edge at the spine, and the symbol
+port leaves on the east edge. The ring, scan, clock and reset pins are on the
+south edge, in the channels; the clocks and resets are in the middle
+channel. The top routes signals on M2 to M7, and over the tiles on M7 only,
+since the tile's view blocks M1 to M6. M8 and M9 carry the supply mesh, fed
+at bumps 50 um apart on M9.
+
+Clocks, scan and power
+----------------------
+
+``core_clk`` enters at the middle of the south edge, rises through the
+channel between columns 3 and 4 and runs both ways along the spine to a tap
+at each column pair. Each tile's own tree starts at its clock pin on the
+spine edge. The top's registers are balanced against each tile's insertion
+delay as its timing view gives it. ``ring_clk`` has its own small tree near
+the ring node.
+
+Every register is a scan flop. The tile has five chains of about 398 flops,
+stitched by location after global placement. The top has sixteen chains of
+its own: chains 80 to 94 hold the core domain's flops (about 390 each) and
+chain 95 the ring domain's (370). No chain mixes clocks or ends on the first
+stage of a synchronizer. Clock gates are ICGx1 cells behind
+``det_clock_gate``, with their test enable on ``scan_en``.
+
+The static IR budget of 3% per rail is split as 2% for the top and 1% inside
+a tile, because the drops add. LVT is the main threshold, and SLVT is used
+only where timing needs it, on at most 25% of the cells.
+
+Port budgets
+------------
+
+Every tile input goes to a register at its pin and every output leaves one,
+so a path across the tile's edge runs from a register of one level to a
+register of the other. The top's broadcast register sits in the spine and
+its wire crosses a channel of up to 200 um, so each side of the edge gets
+40% of the period (356 ps) as its outside delay, and the remaining 20% is
+left to skew between the two clock trees. The earliest arrival at a tile
+input is taken as 15 ps.
