@@ -285,6 +285,12 @@ COMMIT_PENDING, so a table that is being rewritten is never fetched. The core fe
 and after every core reset. A fetch takes the nine weights and TABLE_VALID as
 they stand when the node answers, and clears COMMIT_PENDING at that moment.
 A copy with TABLE_VALID = 0 is dropped and the core keeps its table.
+The core also watches the ``ring_rst_n`` pin through a synchronizer of its
+own. It starts no fetch, and drops one under way, while that pin is low and
+for 63 core cycles after it rises or after a core reset. The node's state is
+unknown until its own synchronizer has applied the ring reset, three ring
+cycles after the pin falls, so this keeps the core from taking an answer
+before then.
 
 A fetched table takes effect for vectors admitted after the fetch completes.
 A vector uses the table that was in effect when it was admitted for all three
@@ -333,7 +339,12 @@ a weight table that changes in flight       vectors keep the table of their admi
 a core reset during a Gram load             the load is lost; the port waits for address 0
 a core reset during an MF vector            the rest of the vector is discarded up to the
                                             next beat 0
-a ring reset during a weight fetch          before the node answers: the core gets a copy with
-                                            TABLE_VALID = 0, drops it and keeps its table;
-                                            after it: the core takes the copy made before
+a core reset during a weight fetch          the core fetches again, 63 core cycles after the
+                                            reset, by when the node has seen the request fall
+a ring reset during a weight fetch          the core drops the fetch and keeps its table; it
+                                            starts no fetch while ``ring_rst_n`` is low and for
+                                            63 core cycles after it rises
+both resets together                        the core waits for the ring reset as above, so it
+                                            never takes an answer from a node that has not been
+                                            reset
 =========================================== ================================================

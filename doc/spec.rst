@@ -180,7 +180,11 @@ The only crossings between the two clocks are the weight fetch:
   ``fetch_ack`` is high, during which the node holds it stable.
 
 A reset on either side returns that side's handshake signal to low, and the
-other side completes the four phases from there.
+other side completes the four phases from there. The core also synchronizes
+the ``ring_rst_n`` pin and holds its fetch idle while it is low and for 63
+core cycles after it rises or after a core reset (57 ns, more than the three
+ring cycles that the node takes to apply or release its reset), so a fetch
+never meets a node whose state is still unknown.
 
 Sizes
 -----

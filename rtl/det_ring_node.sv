@@ -7,6 +7,7 @@ module det_ring_node (
   output logic [7:0]   ring_data_out,
   input  logic         core_clk,
   input  logic         core_reset_n,
+  input  logic         ring_reset_pin_n,
   output logic         table_valid,
   output logic         table_select,
   output logic [161:0] table0_weights,
@@ -21,6 +22,7 @@ module det_ring_node (
   localparam logic [6:0] STATUS_ADDRESS = 7'h21;
   localparam logic [6:0] ID_ADDRESS = 7'h22;
   localparam logic [7:0] ID_VALUE = 8'h46;
+  localparam int SETTLE_CYCLES = 63;
 
   typedef enum logic [1:0] {
     FETCH_IDLE,
@@ -64,6 +66,9 @@ module det_ring_node (
   logic         fetch_start;
   logic         copy_valid;
   logic         table_write;
+  logic         ring_pin_seen_n;
+  logic [5:0]   settle_count;
+  logic         ring_settled;
 
   // strobe detection
   det_sync u_strobe_sync (
@@ -233,9 +238,31 @@ module det_ring_node (
     .sync_out (pending_seen)
   );
 
+  // ring reset guard
+  // The node's answer and snapshot are unknown until the ring reset has acted, which takes up to three ring cycles
+  // after the pin falls, far longer than the core reset's four core cycles. The core therefore watches the ring
+  // reset pin itself, drops any fetch while it is low, and starts one only 63 core cycles after it rises, by when
+  // the node's own synchronizer has released it.
+  det_sync u_ring_pin_sync (
+    .clk      (core_clk),
+    .async_in (ring_reset_pin_n),
+    .sync_out (ring_pin_seen_n)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n || !ring_pin_seen_n) begin
+      settle_count <= '0;
+    end else if (!ring_settled) begin
+      settle_count <= settle_count + 6'd1;
+    end
+  end
+
+  assign ring_settled = settle_count == 6'(SETTLE_CYCLES);
+
   // table_old_busy cannot rise again before table_select flips, so it is checked only as a fetch starts
-  assign fetch_start = fetch_state == FETCH_IDLE && (fetch_wanted || pending_seen) && !ack_seen && !table_old_busy;
-  assign table_write = fetch_state == FETCH_CAPTURE && copy_valid;
+  assign fetch_start = fetch_state == FETCH_IDLE && (fetch_wanted || pending_seen) && !ack_seen && !table_old_busy
+                       && ring_settled;
+  assign table_write = fetch_state == FETCH_CAPTURE && copy_valid && ring_settled;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -244,6 +271,9 @@ module det_ring_node (
       fetch_wanted <= 1'b1;
       table_valid <= 1'b0;
       table_select <= 1'b0;
+    end else if (!ring_settled) begin
+      fetch_state <= FETCH_IDLE;
+      fetch_req <= 1'b0;
     end else begin
       case (fetch_state)
         FETCH_IDLE: begin

@@ -86,6 +86,7 @@ module farsund_det
     .ring_data_out   (ring_data_out),
     .core_clk        (core_clk),
     .core_reset_n    (core_reset_n),
+    .ring_reset_pin_n (ring_rst_n),
     .table_valid     (table_valid),
     .table_select    (table_select),
     .table0_weights  (table0_weights),
