@@ -3,6 +3,7 @@ include flow/common/kit.mk
 include flow/common/stamp.mk
 include flow/det_tile.mk
 include flow/farsund_det.mk
+include scripts/checks.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
