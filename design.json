@@ -59,7 +59,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls",
+      "+test=lowrate",
+      "+test=banks",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=resets",
+      "+test=ring",
+      "+test=saturation"
     ]
   },
   "spec": "doc/spec.rst",

@@ -50,7 +50,15 @@
     "instance": "dut.u_tile_0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls",
+      "+test=lowrate",
+      "+test=banks",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=resets",
+      "+test=ring",
+      "+test=saturation"
     ]
   },
   "spec": "doc/spec.rst",
