@@ -1,6 +1,7 @@
 module det_gram_store (
   input  logic          clk,
   input  logic          reset_n,
+  input  logic          reset_pin_n,
   input  logic          scan_en,
 
   input  logic          gram_valid,
@@ -50,15 +51,16 @@ module det_gram_store (
   det_skid_buffer #(
     .WIDTH (138)
   ) u_port (
-    .clk        (clk),
-    .reset_n    (reset_n),
-    .port_valid (gram_valid),
-    .port_ready (gram_ready),
-    .port_data  ({gram_last, gram_addr, gram_data}),
-    .accepting  (open_next),
-    .head_valid (head_valid),
-    .head_data  ({head_last, head_address, head_data}),
-    .pop        (pop)
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .reset_pin_n (reset_pin_n),
+    .port_valid  (gram_valid),
+    .port_ready  (gram_ready),
+    .port_data   ({gram_last, gram_addr, gram_data}),
+    .accepting   (open_next),
+    .head_valid  (head_valid),
+    .head_data   ({head_last, head_address, head_data}),
+    .pop         (pop)
   );
 
   // beat decode
@@ -300,8 +302,8 @@ module det_gram_store (
 
   // bank checks
   for (genvar b = 0; b < 2; b++) begin : g_check
-    read_or_write: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(write_enable[b] != 4'd0 && read_select[b]));
-    count_positive: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(read_last && read_select[b] && vectors[b] == 5'd0));
+    read_or_write: assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || reset_n !== 1'b1) !(write_enable[b] != 4'd0 && read_select[b]));
+    count_positive: assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || reset_n !== 1'b1) !(read_last && read_select[b] && vectors[b] == 5'd0));
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module det_iter_store (
   input  logic              clk,
   input  logic              reset_n,
+  input  logic              reset_pin_n,
   input  logic              scan_en,
 
   input  logic              read_valid,
@@ -168,6 +169,6 @@ module det_iter_store (
     push_data <= east_b_data;
   end
 
-  port_shared: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(read_b && drain_read));
+  port_shared: assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || reset_n !== 1'b1) !(read_b && drain_read));
 
 endmodule

@@ -1,6 +1,7 @@
 module det_loop_check (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        reset_pin_n,
 
   input  logic        read_valid,
   input  logic [3:0]  read_slot,
@@ -62,21 +63,21 @@ module det_loop_check (
   end
 
   // every iterate word is written by its own visit at or before cycle 31 of that visit
-  write_in_time: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  write_in_time: assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || reset_n !== 1'b1)
     write_valid |-> visit_iteration[write_slot] == write_iteration && 8'(now - visit_start[write_slot]) <= 8'd31);
 
   // x(i-1) and x(i-2) come from the iterations that they stand for
-  previous_from_first: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  previous_from_first: assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || reset_n !== 1'b1)
     read_valid && read_iteration == 2'd2 |-> written[read_slot][read_pair] == 2'd1);
 
-  previous_from_second: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  previous_from_second: assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || reset_n !== 1'b1)
     read_valid && read_iteration == 2'd3 |-> written[read_slot][read_pair] == 2'd2);
 
-  drain_from_third: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  drain_from_third: assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || reset_n !== 1'b1)
     drain_read |-> written[drain_address[6:3]][drain_address[2:0]] == 2'd3);
 
   // every tile returns its result 14 cycles after the read of pair 7
-  result_in_step: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  result_in_step: assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || reset_n !== 1'b1)
     res_valid == {16{result_due[13]}});
 
 endmodule

@@ -1,6 +1,7 @@
 module det_mf_in (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        reset_pin_n,
 
   input  logic        mf_valid,
   output logic        mf_ready,
@@ -34,15 +35,16 @@ module det_mf_in (
   det_skid_buffer #(
     .WIDTH (83)
   ) u_port (
-    .clk        (clk),
-    .reset_n    (reset_n),
-    .port_valid (mf_valid),
-    .port_ready (mf_ready),
-    .port_data  ({mf_release, mf_block, mf_tag, mf_beat, mf_data}),
-    .accepting  (table_valid),
-    .head_valid (head_valid),
-    .head_data  ({admit_release, admit_block, admit_tag, head_beat, head_data}),
-    .pop        (pop)
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .reset_pin_n (reset_pin_n),
+    .port_valid  (mf_valid),
+    .port_ready  (mf_ready),
+    .port_data   ({mf_release, mf_block, mf_tag, mf_beat, mf_data}),
+    .accepting   (table_valid),
+    .head_valid  (head_valid),
+    .head_data   ({admit_release, admit_block, admit_tag, head_beat, head_data}),
+    .pop         (pop)
   );
 
   // beat check

@@ -3,6 +3,7 @@ module det_seq #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        reset_pin_n,
 
   input  logic        admit_valid,
   input  logic [11:0] admit_tag,
@@ -330,7 +331,7 @@ module det_seq #(
   // a table stays in use until the last visit of each of its vectors has taken its weights
   assign table_old_busy = |(slot_computing & (slot_table ^ {16{table_select}}));
 
-  credit_range: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) credits <= CREDIT_BITS'(QUEUE_DEPTH));
-  finished_range: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) finished <= used);
+  credit_range: assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || reset_n !== 1'b1) credits <= CREDIT_BITS'(QUEUE_DEPTH));
+  finished_range: assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || reset_n !== 1'b1) finished <= used);
 
 endmodule

@@ -3,6 +3,7 @@ module det_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             reset_pin_n,
   input  logic             port_valid,
   output logic             port_ready,
   input  logic [WIDTH-1:0] port_data,
@@ -75,6 +76,6 @@ module det_skid_buffer #(
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(count == 2'd2 && captured_valid && !taken));
+  no_overflow: assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || reset_n !== 1'b1) !(count == 2'd2 && captured_valid && !taken));
 
 endmodule

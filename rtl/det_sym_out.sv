@@ -3,6 +3,7 @@ module det_sym_out #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        reset_pin_n,
 
   input  logic        push_valid,
   input  logic [63:0] push_data,
@@ -76,6 +77,6 @@ module det_sym_out #(
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(count == COUNT_BITS'(DEPTH) && push_valid && !taken));
+  no_overflow: assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || reset_n !== 1'b1) !(count == COUNT_BITS'(DEPTH) && push_valid && !taken));
 
 endmodule

@@ -110,6 +110,7 @@ module farsund_det
   det_mf_in u_mf_in (
     .clk           (core_clk),
     .reset_n       (core_reset_n),
+    .reset_pin_n   (core_rst_n),
     .mf_valid      (mf_valid),
     .mf_ready      (mf_ready),
     .mf_data       (mf_data),
@@ -157,6 +158,7 @@ module farsund_det
   ) u_seq (
     .clk                  (core_clk),
     .reset_n              (core_reset_n),
+    .reset_pin_n          (core_rst_n),
     .admit_valid          (admit_valid),
     .admit_tag            (admit_tag),
     .admit_block          (admit_block),
@@ -194,6 +196,7 @@ module farsund_det
   det_gram_store u_gram_store (
     .clk                (core_clk),
     .reset_n            (core_reset_n),
+    .reset_pin_n        (core_rst_n),
     .scan_en            (scan_en),
     .gram_valid         (gram_valid),
     .gram_ready         (gram_ready),
@@ -229,6 +232,7 @@ module farsund_det
   det_iter_store u_iter_store (
     .clk                  (core_clk),
     .reset_n              (core_reset_n),
+    .reset_pin_n          (core_rst_n),
     .scan_en              (scan_en),
     .read_valid           (read_valid),
     .read_slot            (read_slot),
@@ -313,6 +317,7 @@ module farsund_det
   ) u_sym_out (
     .clk        (core_clk),
     .reset_n    (core_reset_n),
+    .reset_pin_n (core_rst_n),
     .push_valid (push_valid),
     .push_data  (push_data),
     .push_beat  (push_beat),
@@ -653,6 +658,7 @@ module farsund_det
   det_loop_check u_loop_check (
     .clk                  (core_clk),
     .reset_n              (core_reset_n),
+    .reset_pin_n          (core_rst_n),
     .read_valid           (read_valid),
     .read_slot            (read_slot),
     .read_pair            (read_pair),
