@@ -26,4 +26,8 @@ SIM := poppy
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads $(THREADS) -exit
 
+# GDS merge: $(GDS_MERGE_RUN) SCRIPT, with DEF_IN and GDS_OUT in the environment
+GDS_MERGE := klayout
+GDS_MERGE_RUN = $(GDS_MERGE) -zz -r
+
 endif
