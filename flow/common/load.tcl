@@ -23,7 +23,14 @@ if {[file extension $design_in] eq ".odb"} {
 }
 
 # constraints, wire values and layers
+# behind a built tree the clocks are propagated, and the port budgets count from the registers' mean arrival.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set_propagated_clock [all_clocks]
+}
 source [file join $::env(KIT_PLATFORM_DIR) setRC.tcl]
 if {[file extension $design_in] eq ".odb"} {
     set_routing_layers -signal $::env(SIGNAL_LAYERS)

@@ -43,20 +43,30 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -sort_b
 }
 close $paths
 
-# area and thresholds
+# area and thresholds of the standard cells
+# fillers are left out, blocks and macros stand apart, and utilization counts the cells and taps against the rows
+# that blocks and macros leave free.
 set cells 0
 set flops 0
 set clock_gates 0
 set cell_area 0.0
 set tap_area 0.0
+set blocks {}
+set block_area 0.0
 array set threshold {LVT 0 SLVT 0 other 0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    if {[$master isBlock]} {
+        lappend blocks [$inst getBBox]
+        set block_area [expr {$block_area + $area}]
+        continue
+    }
     if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
         set tap_area [expr {$tap_area + $area}]
         continue
     }
+    if {[$master isFiller]} continue
     incr cells
     set cell_area [expr {$cell_area + $area}]
     if {[string match ICG* [$master getName]]} {
@@ -70,13 +80,29 @@ foreach inst [$block getInsts] {
         default { incr threshold(other) }
     }
 }
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / double($dbu) / $dbu}]
+
+# row area, less the parts of rows that blocks and macros cover
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu) / $dbu}]
+    foreach cover $blocks {
+        set dx [expr {min([$box xMax], [$cover xMax]) - max([$box xMin], [$cover xMin])}]
+        set dy [expr {min([$box yMax], [$cover yMax]) - max([$box yMin], [$cover yMin])}]
+        if {$dx > 0 && $dy > 0} {
+            set row_area [expr {$row_area - $dx * $dy / double($dbu) / $dbu}]
+        }
+    }
+}
 puts $summary [format "cells                    %8d" $cells]
 puts $summary [format "flops                    %8d" $flops]
 puts $summary [format "clock gates              %8d" $clock_gates]
 puts $summary [format "cell area                %8.1f um2" $cell_area]
-puts $summary [format "utilization              %8.1f %% (taps %.1f um2 included)" [expr {100 * ($cell_area + $tap_area) / $core_area}] $tap_area]
+if {[llength $blocks]} {
+    puts $summary [format "blocks and macros        %8d  %.1f um2" [llength $blocks] $block_area]
+}
+puts $summary [format "row area                 %8.1f um2" $row_area]
+puts $summary [format "utilization              %8.1f %% (taps %.1f um2 included)" [expr {100 * ($cell_area + $tap_area) / $row_area}] $tap_area]
 puts $summary [format "LVT cells                %8d  %5.1f %%" $threshold(LVT) [expr {100.0 * $threshold(LVT) / $cells}]]
 puts $summary [format "SLVT cells               %8d  %5.1f %%" $threshold(SLVT) [expr {100.0 * $threshold(SLVT) / $cells}]]
 if {$threshold(other)} {

@@ -33,9 +33,11 @@ foreach inst [$block getInsts] {
 global_connect
 
 # every flop scanned
+# macros and hardened blocks keep their own registers and are left out.
 set left {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isBlock]} continue
     if {[$master isSequential] && ![string match SDF* [$master getName]] && ![string match ICG* [$master getName]]} {
         lappend left [$inst getName]
     }

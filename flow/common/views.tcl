@@ -12,9 +12,13 @@ foreach line [split $text \n] {
 }
 close $copy
 
-# timing view of one corner, and the abstract beside the slow one
+# timing view of one corner, on extracted wires once the layout is routed, and the abstract beside the slow one
 source flow/common/load.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -corner $::env(CORNER) -library_name $::env(TOP)_$::env(CORNER) \
     [file join $views_dir $::env(TOP)_$::env(CORNER).lib]
 if {$::env(CORNER) eq "ss"} {
