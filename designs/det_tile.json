@@ -58,7 +58,8 @@
       "+test=ring_reset",
       "+test=resets",
       "+test=ring",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=fetch_guard"
     ]
   },
   "spec": "doc/spec.rst",

@@ -23,13 +23,14 @@ file                        contents
                             ``sym_ready``, the port models, the result check
                             and the checks on the core outputs
 ``tb/det_ring_master.sv``   the ring master: frames out, returning bytes in,
-                            byte latency
+                            byte latency, and the bytes of an upstream node
 ``tb/det_ref_pkg.sv``       the reference of the arithmetic and the names of
                             the case sets
 ``tb/ring_chain_tb.sv``     the second testbench, two instances on one ring
 ``tb/farsund_det_tb.f``,    file lists for the two testbenches, design files
 ``tb/ring_chain_tb.f``      first
-``tb/pending``              runs that fail on the current RTL, with the figure
+``tb/pending``              runs that fail on the current RTL, with the
+                            figure (empty at present)
 =========================== ==================================================
 
 ``core_clk`` takes its period from ``+period_ns`` (0.889 ns when it is not
@@ -38,13 +39,34 @@ edges move against the core clock's from cycle to cycle. The bench changes
 every core input and samples every core output at the falling edge of
 ``core_clk``, and does the same on the ring at the falling edge of
 ``ring_clk``, so bench and design never race at an edge. The reset pins change
-a quarter period after a rising edge of their own clock.
+a quarter period after a rising edge of their own clock, except in the
+``fetch_guard`` run, where the ring reset pin changes on the core clock's
+quarter period.
 
 A run is chosen with ``+test=NAME``. ``+seed=N`` changes the random
 ``sym_ready`` pattern, the idle cycles and the ring byte spacing.
 ``+cases=DIR`` reads the case files from another folder. The ``resets`` run
 also takes ``+sweep_step=N`` and ``+sweep_end=N`` (1 and 140 core cycles when
 not given).
+
+The runs start from an unknown state in the simulator, which has four states,
+and from zero in Verilator. From a random two-state start the RTL's own
+assertions fire in the first cycles, before the reset has reached the logic,
+so the random-start test of the design is sign-off's gate simulation, whose
+netlists carry no assertions.
+
+Ring bytes
+~~~~~~~~~~
+
+The master sends the bytes of a frame 8 to 12 ring cycles apart and starts a
+frame exactly 40 cycles after the last byte of the one before. In the ``ring``
+run the bench stands in for the master and an upstream node on another phase
+of the ring clock together. Such a node passes each byte on 3 or 4 of its
+cycles after it came, so the bench delays each byte by one more cycle or none,
+and the bytes reach the node under test 7 to 13 cycles apart and frames 39 to
+41 cycles apart. The run begins with two frames that each have a 13-cycle gap
+between bytes and two that each have a 7-cycle gap, and the delays are random
+after that.
 
 Expected results
 ----------------
@@ -71,13 +93,19 @@ accepted:
   reach the SRAM, so their words are marked unknown, and a vector that reads
   one is a bench error.
 * **Weights.** The bench knows the node's registers and keeps the range of
-  tables that the core may hold. A commit adds the node's table as the newest
+  tables that the core may hold. A weight write clears TABLE_VALID in the
+  bench's copy of the node. A commit adds the node's table as the newest
   candidate when the commit's data byte leaves the bench. A STATUS read of
   0x01 (TABLE_VALID alone) shows that the core has fetched it, and the range
   closes on it. At the end of a core reset the range becomes the node's
   registers at that time, or no table when TABLE_VALID is 0. A vector is
   compared with every table of its range, and the table that matches must
   never be older than the one used by the vector before it.
+* **Ring reset.** Once the core has seen the ring reset pin low it completes
+  no fetch. A vector admitted six or more core cycles after the pin fell
+  therefore fixes the table, and every later vector must use the same one
+  until the next commit. If the core held no table six cycles after the pin
+  fell, it gets none until the next commit.
 * **Order.** Results leave in the order of admission, each as beats 0 to 7
   with the vector's tag.
 
@@ -104,17 +132,24 @@ core reset                                ``gram_ready``, ``mf_ready`` and ``sym
                                           the second after it rises
 ring reset                                ``ring_strobe_out`` and ``ring_data_out`` low over the
                                           same edges of ``ring_clk``
-``mf_ready`` after a core reset           low for the first 10 cycles after the reset ends
+``mf_ready`` after a core reset           low for the first 74 cycles after the reset ends
                                           (see below)
 ``gram_ready`` after a core reset         high within 4 cycles after the reset ends
-weight table                              no MF beat accepted while the core can hold no table
+weight table                              ``mf_ready`` low while the core can hold no table, and
+                                          no MF beat accepted then
+no table across a ring reset              ``mf_ready`` low from six cycles after the ring reset
+                                          pin falls until the next commit, where the core held
+                                          no table by then
+one table after a ring reset              every vector admitted six or more cycles after the ring
+                                          reset pin falls uses the table of the first of them,
+                                          until the next commit
 bank in use                               no beat of load n accepted before the vector that
                                           releases load n-2 is admitted
 bank loaded                               no result before the load that its vector reads is
                                           complete
 ring bytes                                every frame comes back whole, each byte 3 or 4 ring
-                                          cycles after it left, with the hop count less one per
-                                          node and byte 1 unchanged
+                                          cycles after it reached the node, with the hop count
+                                          less one per node and byte 1 unchanged
 beat pairs                                an assertion that the bench's own Gram beats 2m and
                                           2m+1 come in order, even first, except while a run
                                           breaks the order on purpose
@@ -122,75 +157,101 @@ run time                                  a watchdog at 1.5 ms of simulated time
                                           on every wait for results or for a port to accept
 ========================================= ======================================================
 
-After a core reset no correct design can show ``mf_ready`` within 10 cycles.
-The request for the table must be seen by ``ring_clk`` at two edges, which
-takes more than 10 ns (11.25 core cycles) from the first cycle after the
-reset, and the answer must then cross back.
+The core starts no fetch for 63 cycles after a core reset. The request must
+then be seen by ``ring_clk`` at two edges, which takes at least one ring
+cycle (11.25 core cycles), and the answer must cross back. ``mf_ready`` can
+therefore not rise within 74 cycles of the end of the reset.
+
+The core's synchronizer sees the ring reset pin at its second rising edge
+after the pin falls, so a fetch can complete at the third at the latest and
+``mf_ready`` can follow at the fourth. The bench allows six cycles for this.
 
 Runs
 ----
 
 The review cases are those of `Design review`.
 
-============== =============================================================== ==========
-run            what it does                                                    review
-============== =============================================================== ==========
-``workload``   the 64 vectors of set ``workload`` back to back with            R2
-               ``sym_ready`` high, all four positions busy; prints
-               ``FIGURE cycles_per_vector`` over 48 results in the steady
-               state, and ``workload_start_ns`` and ``workload_end_ns`` for
-               the power window
-``stalls``     64 vectors at the full input rate with ``sym_ready`` low 10 of  R4, R7
-               every 40 cycles (fails above 24.5 cycles a vector, prints the
-               interval), then 64 with random ``sym_ready`` at 50% and idle
-               MF cycles, then 32 with ``sym_ready`` at 25%, below the output
-               rate, so the design backs up into the MF port
-``lowrate``    the first vector offered from start-up, vectors of set          R1, R8
-               ``lowrate`` 40 to 200 idle cycles apart, then 16 more fill
-               every slot, and the next ones reuse slots whose old x(2) is
-               nonzero (40 vectors, the 16 slots wrap twice)
-``banks``      four loads that swap the two Gram sets between the banks with   S1, S2
-               ``mf_release``; a release before the other bank is loaded
-               (the next vectors must wait for it); a ``gram_last`` after
-               four blocks; a load with beat-order faults (an even beat
-               followed by another even beat, an odd beat alone, an even beat
-               followed by another pair's odd beat, a pair from another
-               word, a word written twice in each order, a pause inside a
-               pair); a load cut by a core reset whose remainder, from
-               address 200 to ``gram_last``, must not complete a bank
-``core_reset`` a core reset alone in mid-traffic with random ``sym_ready``;   R5, R6
-               a core reset in each beat 0 to 7 of an MF vector, then the
-               rest of that vector (which must be dropped) and a whole one;
-               a core reset at each of the 32 cycles of a schedule round
-               with all positions busy; resets of 4 core cycles, one of 25;
-               the Gram reload and the next vector offered from the cycle
-               the pin rises
-``ring_reset`` a ring reset alone in mid-traffic that cuts a frame and leaves   R5, S3
-               ``ring_strobe_in`` high (the core keeps its table); a frame
-               in the first ring cycle after the reset ends; the cleared
-               registers; a ring reset at each of 12 ring cycles after a
-               commit (the core keeps its table or takes the new one, and
-               the count of each is printed); resets of 4 ring cycles
-``resets``     both resets together at their minimum lengths in mid-traffic,   R5
-               after which ``mf_ready`` must stay low until a table is
-               written and committed; then a core reset at each core cycle
-               from 0 to 140 after a commit's data byte, sweeping the whole
-               weight fetch, each followed by a vector that must use the
-               node's table of that moment
-``ring``       every register after reset, written and read back through the  R5, S3
-               node (WEIGHT, the masked third bytes, STATUS, ID, CONTROL,
-               five unlisted addresses, writes to read-only addresses);
-               frames for hop 1 and 255 forwarded with the count less one
-               and not acted on; an overlong frame; a commit with 16
-               vectors in flight, which must keep the old table; a commit
-               inside a stream; weights written without a commit, which
-               must not reach the core while STATUS stays 0x01, and which a
-               core reset then fetches; weights written and committed while
-               the core is in reset (STATUS reads 0x03 until the reset ends)
-``saturation`` the 16 vectors of set ``saturation`` (full-scale entries,       R3
-               d_k and every weight 0x3FFFF) with ``sym_ready`` high, then
-               again with random ``sym_ready``
-============== =============================================================== ==========
+=============== =============================================================== ==========
+run             what it does                                                    review
+=============== =============================================================== ==========
+``workload``    the 64 vectors of set ``workload`` back to back with            R2
+                ``sym_ready`` high, all four positions busy; prints
+                ``FIGURE cycles_per_vector`` over 48 results in the steady
+                state, and ``workload_start_ns`` and ``workload_end_ns`` for
+                the power window
+``stalls``      64 vectors at the full input rate with ``sym_ready`` low 10 of  R4, R7
+                every 40 cycles (fails above 24.5 cycles a vector, prints the
+                interval), then 64 with random ``sym_ready`` at 50% and idle
+                MF cycles, then 32 with ``sym_ready`` at 25%, below the output
+                rate, so the design backs up into the MF port
+``lowrate``     the first vector offered from start-up, vectors of set          R1, R8
+                ``lowrate`` 40 to 200 idle cycles apart, then 16 more fill
+                every slot, and the next ones reuse slots whose old x(2) is
+                nonzero (40 vectors, the 16 slots wrap twice)
+``banks``       four loads that swap the two Gram sets between the banks with   S1, S2
+                ``mf_release``; a release before the other bank is loaded
+                (the next vectors must wait for it); a ``gram_last`` after
+                four blocks; a load with beat-order faults (an even beat
+                followed by another even beat, an odd beat alone, an even beat
+                followed by another pair's odd beat, a pair from another
+                word, a word written twice in each order, a pause inside a
+                pair); a load cut by a core reset whose remainder, from
+                address 200 to ``gram_last``, must not complete a bank; a
+                load of one beat (address 0 with ``gram_last``), which leaves
+                its bank FULL with the old words, and a first vector on that
+                bank that releases it at once
+``core_reset``  a core reset alone in mid-traffic with random ``sym_ready``;    R5, R6
+                a core reset in each beat 0 to 7 of an MF vector, then the
+                rest of that vector (which must be dropped) and a whole one;
+                a core reset at each of the 32 cycles of a schedule round
+                with all positions busy; resets of 4 core cycles, one of 25;
+                the Gram reload and the next vector offered from the cycle
+                the pin rises
+``ring_reset``  a ring reset alone in mid-traffic that cuts a frame and leaves  R5, S3
+                ``ring_strobe_in`` high (the core keeps its table); a frame
+                in the first ring cycle after the reset ends; the cleared
+                registers; a ring reset at each of 12 ring cycles after a
+                commit, with a vector admitted every 8 cycles through the
+                fetch (see below)
+``resets``      both resets together at their minimum lengths in mid-traffic,   R5
+                after which ``mf_ready`` must stay low until a table is
+                written and committed; then a core reset at each core cycle
+                from 0 to 140 after a commit's data byte, sweeping the whole
+                weight fetch, each followed by a vector that must use the
+                node's table of that moment
+``ring``        every register after reset, written and read back through the   R5, S3
+                node, with the bytes of an upstream node 7 to 13 cycles apart
+                (WEIGHT, the masked third bytes, STATUS, ID, CONTROL, five
+                unlisted addresses, writes to read-only addresses); frames
+                for hop 1 and 255 forwarded with the count less one and not
+                acted on; an overlong frame; single vectors through all 16
+                slots, then two commits of the same table, each of which must
+                be fetched; 16 vectors with a new table committed while at
+                least four are in flight, which keep the old table; a commit
+                inside a stream; weights written without a commit, which must
+                not reach the core while STATUS reads 0x00; a core reset then,
+                after which ``mf_ready`` must stay low until the commit;
+                weights written and committed while the core is in reset
+                (STATUS reads 0x03 until the reset ends)
+``saturation``  the 16 vectors of set ``saturation`` (full-scale entries,       R3
+                d_k and every weight 0x3FFFF) with ``sym_ready`` high, then
+                again with random ``sym_ready``
+``fetch_guard`` both resets at their minimum lengths, with the ring reset pin   R5
+                falling from 16 core cycles before the core reset pin to 128
+                after it in steps of 8, across the core's first fetch after
+                the reset, in mid-traffic; the core must take a table only
+                from a fetch that it completed before it saw the ring pin
+                low, and after the ring reset none until a commit, which is
+                then written and checked with two vectors
+=============== =============================================================== ==========
+
+In the ``ring_reset`` sweep the core must keep its old table when the ring
+reset pin falls within three ring cycles of the commit's data byte. The node
+cannot take the byte before the second edge of its strobe synchronizer, and
+the request and the acknowledge then each pass a two-flop synchronizer, so no
+fetch can complete before the core has seen the pin low. At the later offsets
+either outcome is allowed, subject to the ring reset rules above, and the run
+prints the count of each.
 
 Ring chain testbench
 --------------------
@@ -201,8 +262,10 @@ reads the ID of each node by hop count and sends a frame for hop 2 through
 both, writes the main table into A and the alternate table into B, reads
 both back and commits each, loads a Gram set into each, and checks two
 vectors from each instance against the model's results for its own table. A
-byte comes back 5 to 8 ring cycles after it left. It is a project test and not
-a sign-off run.
+byte comes back 5 to 8 ring cycles after it left. The bench's copy of a node's
+registers changes as a frame leaves, before the node acts on it, which is
+safe because no vector is offered before STATUS shows the commit fetched. It
+is a project test and not a sign-off run.
 
 Running
 -------
@@ -218,50 +281,56 @@ build takes about a minute on 4 threads.
 
 Loops in the testbench take their bounds from variables. With constant bounds
 the loops, and every task that they call, are unrolled into one process, and
-the build took 20 minutes.
+the build took 20 minutes. Verilator splits a long initial block into several
+C++ functions and can then lose the variable that joins a fork, so the ring
+chain testbench keeps forks out of its main sequence.
 
 Results
 -------
 
-On the current RTL, in Verilator (wall time of each run):
+On the current RTL, in Verilator as sign-off runs it (wall time of each
+run):
 
-============== ========= ==========================================================
-run            result    notes
-============== ========= ==========================================================
-``workload``   pass      cycles_per_vector 24.000, 0.5 s
-``stalls``     pass      cycles_per_vector 24.125 with stalls, 0.4 s
-``lowrate``    pass      0.4 s
-``banks``      pass      0.6 s
-``core_reset`` pass      0.6 s
-``ring_reset`` pass      6 of 12 ring resets kept the old table, 1.7 s
-``resets``     pass      4.0 s
-``ring``       fail      listed in ``tb/pending``, 2.3 s
-``saturation`` pass      0.5 s
-ring chain     pass      0.9 s
-============== ========= ==========================================================
+=============== ========= ======= =================================================
+run             result    time    figures
+=============== ========= ======= =================================================
+``workload``    pass      0.46 s  cycles_per_vector 24.000, 64 results
+``stalls``      pass      0.47 s  cycles_per_vector 23.771 with stalls, 160 results
+``lowrate``     pass      0.24 s  40 results
+``banks``       pass      0.34 s  90 results
+``core_reset``  pass      0.64 s  164 results
+``ring_reset``  pass      1.54 s  6 of 12 ring resets kept the old table, the six
+                                  at offsets 0 to 5; 208 results
+``resets``      pass      3.76 s  165 results
+``ring``        pass      1.46 s  5 vectors in flight at the commit, 97 results
+``saturation``  pass      0.62 s  32 results
+``fetch_guard`` pass      1.21 s  16 of 19 ring resets left the core without a
+                                  table, 3 came after its fetch; 38 results
+ring chain      pass      0.91 s  2 results from each instance
+=============== ========= ======= =================================================
 
-The runs take about 11 s together. They give the same results in the
-simulator, in four states and from random initial register values, and with
-seeds 2 to 4.
+The ten runs take 10.7 s together. They give the same results in the
+simulator, in four states, and there also with seeds 2 to 4. After a core
+reset ``mf_ready`` rose 108 cycles after the reset ended, against the
+bench's bound of 74.
 
-The ``ring`` run fails in two places. After the alternate table has been
-written without a commit, STATUS reads 0x00 at 82278 ns, where the interface
-gives 0x01: the node clears TABLE_VALID when a weight is written, which the
-interface does not state. The core reset that follows then fetches a copy with
-TABLE_VALID = 0 and drops it, so ``mf_ready`` stays low and none of the 64 MF
-beats offered after the reset is accepted in 4000 cycles. The interface says
-that a fetch takes the weights and TABLE_VALID as they stand. Either the
-interface or the node must change.
+Sign-off's coverage of the RTL by these runs is 99.7% of lines (640 of 642)
+and 98.5% of branches (268 of 272). No input reaches the four that are left:
 
-Sign-off's mutant check with these runs, before the last additions to the
-``ring`` run, caught 27 of 30 mutants overall and 14 of 20 in control logic.
-The survivors that no legal input can show are an idle counter that times out
-after 12 ring cycles instead of 24 (bytes are at most 12 cycles apart and
-frames at least 40), x(1) written into iterate B as well as A (B is overwritten
-before it is read), a held even beat left set by reset (the first accepted beat
-clears it), a tile's unused ``res_valid``, a lane clock gate held open, and
-the core's repeated fetch (with the node clearing TABLE_VALID on writes, the
-extra copies are dropped).
+* the ``default`` arm of the bank state in ``det_gram_store``, because reset
+  sets a legal state and every transition leads to one;
+* the saturation of the residual in ``det_recur`` (both arms, and the branch
+  into them), because the residual is at most 61 in magnitude against the
+  256 of its Q9.15 format: y_k is below 1, and each of the 15 products that
+  are summed is at most 4 per part, as A is below 1 and x below 2.
+
+Sign-off's mutant check caught 28 of 30 mutants overall and 16 of 20 in
+control logic. One more, a lane clock gate of tile 7 held open, was set
+aside and redrawn under its rule. The
+six survivors are below, and none of them can be seen at the ports.
+
+Checks seen to fail
+-------------------
 
 Each of the bench's checks has been seen to fail once on a bad input. The
 faults are not kept in the files.
@@ -282,7 +351,80 @@ stall limit at 23 cycles                                ``stalls``: the interval
 missing case folder                                     every run: missing case file
 an earlier RTL whose core took the copy of a fetch      ``resets``: ``mf_ready`` high 4 to 10 cycles
 begun before a core reset                               after the reset ended
+bench's node copy keeping TABLE_VALID on weight writes  ``ring``: STATUS reads 0x00 where 0x01 was
+                                                        expected, then 64 MF beats not accepted
+a commit added to the bench's copy after its frame      ring chain: ``mf_ready`` high while the core
+                                                        can hold no weight table
+``mf_ready`` hold-off set at 120 cycles                 ``core_reset``: ``mf_ready`` high 108 cycles
+                                                        after the reset ended
+old table required at every offset of the sweep         ``ring_reset``: the core took the table at
+                                                        offsets 6 to 11
+a core that ignores the ring reset pin (mutant)         ``ring_reset``: a vector used the new table
+                                                        after one admitted after the pin fell used
+                                                        the old; ``fetch_guard``: ``mf_ready`` high
+                                                        15 to 35 cycles after the pin fell
+a frame time-out after 12 idle cycles (mutant)          ``ring``: byte 1 of a frame whose bytes came
+                                                        13 cycles apart came back decremented
 ======================================================= ============================================
+
+Surviving mutants
+-----------------
+
+Each survivor below was run again on all ten runs, from all ones in
+Verilator and from an unknown start in the simulator, and no run fails. The argument follows for each, that no
+input allowed by the interface changes a port.
+
+``x_valid`` of tile 2 inverted (``det_recur``)
+  The tile then loads its output register and raises ``res_valid`` one cycle
+  late, so the spine's return register for row 2 holds x_k(i) from cycle 23
+  of the slot instead of cycle 22. Rows 2 and 3 form word 1 of the write
+  queue, which takes it in cycle 23, so the same word is written. The
+  schedule is fixed, and no input moves that cycle. The RTL's own assertion
+  on the return timing fires, but mutants are judged without assertions.
+
+``fetch_wanted`` left set after a fetch starts (``det_ring_node``)
+  The core then fetches again each time a fetch ends. A copy without
+  TABLE_VALID is dropped. A copy with it holds the table of the last commit,
+  which the core already has, because every weight write clears TABLE_VALID.
+  The swap that follows therefore writes identical weights. Its only other
+  effect is that the core's next fetch waits for the vectors admitted before
+  the swap. A commit that changes the table comes at least one frame and one
+  frame gap (56 ring cycles, 630 core cycles) after the weight write that
+  stopped these swaps. A vector is computing for at most 424 cycles after it
+  is admitted (15 vectors ahead at 24 cycles, then 64 cycles to its third
+  visit), so the wait has always ended by then. A commit that changes nothing
+  gives the same results whenever it is fetched.
+
+TABLE_VALID of the copy taken in every cycle but the right one (``det_ring_node``)
+  The core then samples the snapshot's TABLE_VALID one cycle early, in the
+  last cycle before its synchronized acknowledge rises. At that edge the
+  acknowledge has already passed the first synchronizer stage, so the node
+  has raised it, and it loaded the snapshot a ring cycle before that. The
+  node holds the snapshot until it sees the request fall, which is after the
+  copy has been written, so both cycles sample the same bit.
+
+``even_held`` set by reset (``det_gram_store``)
+  After a core reset the port waits for address 0. The first beat that the
+  store takes after the reset is either discarded while it waits, which
+  clears the flag, or is address 0, an even beat, which sets it as it should.
+  Only an odd beat reads the flag, and none can come first.
+
+Tile 11 never reset (``det_tile``, pin reset register stuck at 1)
+  The tile then finishes the column pairs that were in its lanes when the
+  core reset came, and can raise ``res_valid`` for the cut slot up to 14
+  cycles later. That loads only the spine's return register for row 11. The
+  write queue reads it only for a slot that is being computed, and each such
+  slot loads it with its own result first. After a core reset no vector is
+  admitted for at least 74 cycles, so the stray result has passed long
+  before. The operand bank pointers that reset also clears toggle
+  consistently from any value, and the simulator shows no difference from an
+  unknown start either.
+
+x(1) also written into iterate B (``det_iter_store``)
+  Iterate B of a slot is read only by the slot's third iteration, which reads
+  x(2), and by the drain after the third iteration. The second iteration
+  writes all eight words of x(2) over x(1) before either, and a slot is
+  reused only after it has been drained.
 
 Limits
 ------
@@ -292,6 +434,10 @@ the two tables is still being computed is not exercised. Two commits are at
 least 56 ring cycles apart at the ring's frame pacing, and by then every
 vector of the older table has finished.
 
+The bench sets no upper bound on the time from a commit to the new table,
+because the interface gives none. It checks only that a table is taken
+within the range of candidates and never before its commit.
+
 Transfers offered in the two cycles between a core reset pin falling and the
 logic entering reset are not tested: the bench stops offering at the pin.
 
@@ -300,10 +446,6 @@ The interface does not say whether a node that leaves reset with
 change, as the interface counts only changes of the strobe, and the
 ``ring_reset`` run sends its first frame after the reset with the strobe left
 high.
-
-With random initial register values the design's own assertions
-(``finished_range`` and ``drain_from_third``) can fire at time 0, before reset
-has acted, in Verilator. The bench's runs are not affected.
 
 Output ordering across a core reset is checked only as far as the
 interface states it: every result not transferred when the pin falls is

@@ -46,3 +46,8 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[coverage.exclude]]
+module = "det_recur"
+text = ["if (value[25:23] == {3{value[25]}}) begin", "return value[25] ? 24'sh800000 : 24'sh7fffff;"]
+reason = "the residual's 24-bit saturation cannot be reached: fifteen products and the y term stay below 2^35, so the residual is below 2^21 at 15 fraction bits"

@@ -125,3 +125,13 @@ sources.VSS = [
     ["M9", 445.5, 175.0], ["M9", 456.3, 175.0], ["M9", 499.5, 175.0], ["M9", 542.7, 175.0],
     ["M9", 553.5, 175.0]
 ]
+
+[[coverage.exclude]]
+module = "det_gram_store"
+text = ["default: begin"]
+reason = "reset sets a legal bank state and every transition leads to another, so no input reaches an unused state code"
+
+[[coverage.exclude]]
+module = "det_recur"
+text = ["if (value[25:23] == {3{value[25]}}) begin", "return value[25] ? 24'sh800000 : 24'sh7fffff;"]
+reason = "the residual's 24-bit saturation cannot be reached: fifteen products and the y term stay below 2^35, so the residual is below 2^21 at 15 fraction bits"

@@ -47,6 +47,7 @@ module det_core_agent (
   typedef struct packed {
     logic [11:0] tag;
     logic [2:0]  block;
+    longint      admit_cycle;
     int          load_index;
     int          table_low;
     int          table_high;
@@ -137,6 +138,20 @@ module det_core_agent (
   int     last_table = -1;
   table_t node_image = '0;
   logic   node_valid = 1'b0;
+
+  // fetch hold-off: the core starts no fetch for 63 cycles after a reset, and the request and the answer then
+  // cross to the ring clock and back, which takes more than a ring cycle (11.25 core cycles)
+  int     fetch_holdoff = 74;
+
+  // the ring reset pin as the core sees it through its synchronizer, with margin for the mf_ready register
+  int     pin_seen_cycles = 6;
+  logic   core_has_table = 1'b0;
+  logic   ring_check_pending = 1'b0;
+  longint ring_fall_cycle = 0;
+  logic   table_blocked = 1'b0;
+  logic   freeze_active = 1'b0;
+  longint freeze_cycle = 0;
+  int     frozen_table = -1;
 
   // previous outputs for the hold check
   logic        last_valid = 1'b0;
@@ -506,6 +521,9 @@ module det_core_agent (
   function automatic void node_commit();
     int id;
     node_valid = 1'b1;
+    ring_check_pending = 1'b0;
+    table_blocked = 1'b0;
+    freeze_active = 1'b0;
     id = table_add(node_image);
     table_high = id;
     if (table_low < 0) begin
@@ -522,6 +540,18 @@ module det_core_agent (
     last_table = table_add(tables[last_table]);
     table_low = last_table;
     table_high = last_table;
+    freeze_active = 1'b0;
+  endfunction
+
+  // A fetch that the core completes after it has seen the ring reset pin low breaks the interface. The core
+  // must then hold no new table, so mf_ready stays low where it had none, and every vector admitted from then
+  // on uses the table of the first such vector, until the next commit.
+  function automatic void ring_pin_fell();
+    ring_fall_cycle = cycle;
+    ring_check_pending = 1'b1;
+    freeze_active = 1'b1;
+    freeze_cycle = cycle + pin_seen_cycles;
+    frozen_table = -1;
   endfunction
 
   // port models
@@ -537,6 +567,8 @@ module det_core_agent (
     results.delete();
     result_beat = 0;
     result_reported = 1'b0;
+    core_has_table = 1'b0;
+    freeze_active = 1'b0;
 
     // a beat pair accepted just before the pin fell may or may not reach the SRAM
     recent = cycle - 12;
@@ -643,6 +675,7 @@ module det_core_agent (
     mf_expected_beat = 0;
     entry.tag = item.tag;
     entry.block = item.block;
+    entry.admit_cycle = cycle;
     entry.load_index = release_count;
     entry.table_low = table_low;
     entry.table_high = table_high;
@@ -730,6 +763,14 @@ module det_core_agent (
           end
         end
         last_table = entry.table_low + chosen;
+        if (freeze_active && entry.admit_cycle >= freeze_cycle) begin
+          if (frozen_table < 0) begin
+            frozen_table = last_table;
+          end else if (last_table != frozen_table) begin
+            fail($sformatf("tag 0x%03h uses table %0d, but a vector admitted after the ring reset pin fell %0d cycles earlier used table %0d, so a fetch completed after the core saw the pin low",
+                           entry.tag, last_table, entry.admit_cycle - ring_fall_cycle, frozen_table));
+          end
+        end
       end
       void'(results.pop_front());
       result_count++;
@@ -796,8 +837,25 @@ module det_core_agent (
     if (in_reset && (gram_ready !== 1'b0 || mf_ready !== 1'b0 || sym_valid !== 1'b0)) begin
       fail($sformatf("in core reset: gram_ready %b mf_ready %b sym_valid %b, all low expected", gram_ready, mf_ready, sym_valid));
     end
-    if (after_reset && since_rise <= 13 && mf_ready !== 1'b0) begin
+    if (after_reset && since_rise <= 3 + fetch_holdoff && mf_ready !== 1'b0) begin
       fail($sformatf("mf_ready high %0d cycles after core reset ended, before a weight fetch can have completed", since_rise - 3));
+    end
+    if (reset_done && !pin_low && !in_reset && mf_ready === 1'b1) begin
+      if (table_low < 0) begin
+        fail("mf_ready high while the core can hold no weight table");
+      end
+      core_has_table = 1'b1;
+    end
+
+    // the ring reset pin against a core that had no table when it fell
+    if (ring_check_pending && cycle >= ring_fall_cycle + pin_seen_cycles) begin
+      ring_check_pending = 1'b0;
+      table_blocked = !core_has_table;
+    end
+    if (table_blocked && mf_ready === 1'b1) begin
+      fail($sformatf("mf_ready high %0d cycles after the ring reset pin fell, though the core had no table then and no commit followed",
+                     cycle - ring_fall_cycle));
+      table_blocked = 1'b0;
     end
     if (after_reset && gram_ready === 1'b1) begin
       gram_ready_seen = 1'b1;

@@ -10,9 +10,6 @@ module det_ring_master #(
   input  logic [7:0] data_in
 );
 
-  // bytes 8 to 12 cycles apart, frames at least 40 idle cycles apart
-  localparam int SPACING_SHORTEST = 8;
-  localparam int SPACING_LONGEST = 12;
   localparam int FRAME_GAP = 40;
 
   int errors = 0;
@@ -26,6 +23,15 @@ module det_ring_master #(
   logic check_unknown = 1'b0;
   int latency_low = 3 * NODES;
   int latency_high = 4 * NODES;
+  int spacing_shortest = 8;
+  int spacing_longest = 12;
+
+  // An upstream node on another phase passes each byte on 3 or 4 of its cycles after it came, so two bytes can
+  // reach this ring's first node one cycle closer or further apart than the master sent them. With upstream set,
+  // the bench stands in for the master and such a node together, and delays each byte by one more cycle or none.
+  logic upstream = 1'b0;
+  int   upstream_delays [$];
+  int   last_delay = 0;
 
   logic [31:0] random_state = 32'h2545_f491;
   logic   last_strobe;
@@ -54,11 +60,25 @@ module det_ring_master #(
     end
   endfunction
 
-  function automatic int spacing();
+  function automatic int unsigned random_next();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 17;
     random_state ^= random_state << 5;
-    return SPACING_SHORTEST + int'(random_state % (SPACING_LONGEST - SPACING_SHORTEST + 1));
+    return random_state;
+  endfunction
+
+  function automatic int spacing();
+    return spacing_shortest + int'(random_next() % (spacing_longest - spacing_shortest + 1));
+  endfunction
+
+  function automatic int upstream_delay();
+    if (!upstream) begin
+      return 0;
+    end
+    if (upstream_delays.size() != 0) begin
+      return upstream_delays.pop_front();
+    end
+    return int'(random_next() % 2);
   endfunction
 
   // every change of the returning strobe carries a byte
@@ -98,17 +118,23 @@ module det_ring_master #(
     end
     flush();
 
+    // the first byte comes exactly the minimum gap after the last frame's, give or take the upstream node's cycle
     for (int index = 0; index < count; index++) begin
+      int delay;
+      delay = upstream_delay();
+      if (index != 0) begin
+        wait_edges(spacing() - 1 + delay - last_delay);
+      end else if (delay > last_delay) begin
+        wait_edges(1);
+      end
+      last_delay = delay;
       @(negedge ring_clk);
       data_out = frame[index];
       strobe_out = ~strobe_out;
       sent_edges[index] = edges;
       bytes_sent++;
-      if (index != count - 1) begin
-        wait_edges(spacing() - 1);
-      end
     end
-    wait_edges(FRAME_GAP);
+    wait_edges(FRAME_GAP - 1);
 
     // a ring reset during the frame may cut it anywhere
     frame_cut = (resets != resets_before);

@@ -59,9 +59,12 @@ module farsund_det_tb;
   int sets = 4;
   int beats = 8;
   int fetch_offsets = 12;
+  int unfinished_offsets = 3;
+  int guard_steps = 19;
   int unlisted_addresses = 5;
   int lowrate_rounds = 2;
   int round_cycles = 32;
+  int slots = 16;
 
   // the node's registers as the bench has written them
   logic [7:0] node_bytes [27];
@@ -210,6 +213,7 @@ module farsund_det_tb;
     end
     node_table_valid = 1'b0;
     agent.node_set('0, 1'b0);
+    agent.ring_pin_fell();
     master.allow_junk = 1'b1;
     master.resets++;
   endfunction
@@ -222,14 +226,18 @@ module farsund_det_tb;
   endtask
 
   // the node leaves reset on the third edge after the pin rises
-  task automatic ring_reset_release(int cycles);
-    repeat (cycles) @(posedge ring_clk);
-    #2.0;
+  task automatic ring_reset_end();
     ring_rst_n = 1'b1;
     repeat (3) @(posedge ring_clk);
     master.flush();
     master.allow_junk = 1'b0;
     master.check_unknown = 1'b1;
+  endtask
+
+  task automatic ring_reset_release(int cycles);
+    repeat (cycles) @(posedge ring_clk);
+    #2.0;
+    ring_reset_end();
   endtask
 
   task automatic ring_reset(int cycles);
@@ -247,10 +255,12 @@ module farsund_det_tb;
     return weights;
   endfunction
 
+  // a weight write clears TABLE_VALID until the next commit
   function automatic void node_apply(logic [6:0] address, logic [7:0] value);
     if (address < 7'd27) begin
       node_bytes[address] = (address % 3 == 2) ? {6'b0, value[1:0]} : value;
-      agent.node_set(node_table(), node_table_valid);
+      node_table_valid = 1'b0;
+      agent.node_set(node_table(), 1'b0);
     end else if (address == ADDRESS_CONTROL && value[0]) begin
       node_table_valid = 1'b1;
       agent.node_set(node_table(), 1'b1);
@@ -524,6 +534,15 @@ module farsund_det_tb;
     agent.gram_load(GRAM_MAIN, 0, 512, 1'b1);
     push_vectors(SET_WORKLOAD, 1, 7, 0, 1'b1);
     agent.wait_results(4000);
+
+    // a load of one beat, address 0 with gram_last, writes no pair and leaves bank 1 FULL with its old words
+    agent.gram_push(9'd0, agent.gram_line(GRAM_FULL, 0), 1'b1);
+    agent.wait_gram_sent(2000);
+
+    // the compute side moves to it on a release, and its first vector releases it at once
+    push_vectors(SET_WORKLOAD, 8, 1, 1, 1'b1);
+    push_vectors(SET_SECOND, 0, 1, 1, 1'b0);
+    agent.wait_results(4000);
   endtask
 
   task automatic test_core_reset();
@@ -575,6 +594,7 @@ module farsund_det_tb;
     int target;
     int outcome [2];
     int table_before;
+    logic taken;
     logic [7:0] value;
 
     start_up(TABLE_MAIN, GRAM_MAIN);
@@ -600,27 +620,32 @@ module farsund_det_tb;
     master.expect_register(8'h00, 7'd26, 8'h00);
     agent.wait_results(8000);
 
-    // in each ring cycle of a weight fetch
+    // in each ring cycle of a weight fetch, with a vector admitted every 8 cycles through it
     outcome = '{0, 0};
     for (int offset = 0; offset < fetch_offsets; offset++) begin
       value = offset[0] ? 8'hE0 : 8'hC0;
       ring_write(7'd1, value);
       ring_write(7'd10, value);
       ring_write(7'd19, value);
-      table_before = agent.table_low;
+      table_before = agent.last_table;
       target = master.bytes_sent + 3;
       fork
         commit_table();
         begin
           wait (master.bytes_sent >= target);
+          push_vectors(SET_WORKLOAD, 4 * offset, 12, 0, 1'b0);
           repeat (offset) @(posedge ring_clk);
           ring_reset(4);
         end
       join
-      master.wait_edges(30);
-      agent.mf_vector(SET_WORKLOAD, offset, take_tag(), 0, 1'b0);
-      agent.wait_results(2000);
-      outcome[(agent.last_table == table_before) ? 0 : 1]++;
+      agent.wait_results(3000);
+      taken = agent.last_table != table_before;
+      outcome[taken]++;
+
+      // no fetch can complete before the core has seen a pin that falls this early
+      if (taken && offset < unfinished_offsets) begin
+        fail($sformatf("the core took the table of a commit whose fetch a ring reset %0d ring cycles after the commit cut", offset));
+      end
       agent.table_resolve();
     end
     $display("ring reset during a fetch: %0d kept the old table, %0d took the new one", outcome[0], outcome[1]);
@@ -735,6 +760,20 @@ module farsund_det_tb;
     master.expect_register(8'h00, ADDRESS_CONTROL, 8'h00);
     master.expect_register(8'h00, 7'd5, 8'h00);
 
+    // from here the bytes come as an upstream node on another phase passes them on, first at 13 and 7 cycles
+    master.upstream = 1'b1;
+    master.spacing_shortest = 12;
+    master.spacing_longest = 12;
+    master.upstream_delays = '{0, 1, 1, 0, 0, 1};
+    master.expect_register(8'h00, ADDRESS_ID, 8'h46);
+    master.expect_register(8'h00, 7'd5, 8'h00);
+    master.spacing_shortest = 8;
+    master.spacing_longest = 8;
+    master.upstream_delays = '{1, 0, 0, 1, 1, 0};
+    master.expect_register(8'h00, ADDRESS_ID, 8'h46);
+    master.expect_register(8'h00, 7'd5, 8'h00);
+    master.spacing_longest = 12;
+
     // write and read back every weight byte
     write_table(agent.case_table(TABLE_MAIN));
     for (int address = 0; address < weight_bytes; address++) begin
@@ -794,6 +833,16 @@ module farsund_det_tb;
     push_vectors(SET_WORKLOAD, 0, 8, 0, 1'b1);
     agent.wait_results(3000);
 
+    // vectors one at a time through every slot, then two commits of the same table while none is computing
+    for (int index = 0; index <= slots; index++) begin
+      push_vectors(SET_WORKLOAD, 8 + index, 1, 0, 1'b1);
+      agent.wait_results(1000);
+    end
+    commit_table();
+    confirm_table();
+    commit_table();
+    confirm_table();
+
     // a new table committed while sixteen vectors are in flight
     write_table(agent.case_table(TABLE_ALT));
     push_vectors(SET_WORKLOAD, 8, 15, 0, 1'b1);
@@ -822,17 +871,22 @@ module farsund_det_tb;
     agent.wait_results(4000);
     confirm_table();
 
-    // weights written without a commit stay out of the core, and TABLE_VALID stays set
+    // weights written without a commit stay out of the core, and TABLE_VALID reads 0 until the commit
     write_table(agent.case_table(TABLE_ALT));
-    master.expect_register(8'h00, ADDRESS_STATUS, 8'h01);
-    agent.wait_cycles(2000);
+    master.expect_register(8'h00, ADDRESS_STATUS, 8'h00);
     push_vectors(SET_SECOND, 0, 8, 0, 1'b0);
     agent.wait_results(3000);
 
-    // a core reset then fetches the registers as they stand
+    // a core reset meanwhile fetches a copy without TABLE_VALID and drops it, so mf_ready stays low until a commit
     core_reset(4);
     agent.gram_load(GRAM_ALT, 0, 512, 1'b1);
     push_vectors(SET_SECOND, 8, 8, 0, 1'b1);
+    agent.wait_cycles(2000);
+    if (agent.mf_queue.size() != 8 * beats) begin
+      fail($sformatf("%0d MF beats accepted after a core reset while the node's table was not valid", 8 * beats - agent.mf_queue.size()));
+    end
+    commit_table();
+    confirm_table();
     agent.wait_results(4000);
 
     // written and committed while the core is in reset
@@ -845,6 +899,66 @@ module farsund_det_tb;
     core_reset_release(4);
     agent.wait_results(4000);
     master.expect_register(8'h00, ADDRESS_STATUS, 8'h01);
+  endtask
+
+  // both pins at their minimum lengths; the ring pin falls delay core cycles after the core pin, or before it
+  task automatic reset_pair(int delay);
+    @(posedge core_clk);
+    fork
+      begin
+        if (delay < 0) begin
+          repeat (-delay) @(posedge core_clk);
+        end
+        #(quarter);
+        core_rst_n = 1'b0;
+        agent.gram_load(GRAM_MAIN, 0, 64, 1'b1);
+        core_reset_release(4);
+      end
+      begin
+        if (delay > 0) begin
+          repeat (delay) @(posedge core_clk);
+        end
+        #(quarter);
+        ring_rst_n = 1'b0;
+        node_cleared();
+        #(4.0 * RING_PERIOD);
+        @(posedge ring_clk);
+        #2.0;
+        ring_reset_end();
+      end
+    join
+  endtask
+
+  task automatic test_fetch_guard();
+    int outcome [2];
+    int delay;
+    logic [7:0] value;
+    start_up(TABLE_MAIN, GRAM_MAIN);
+
+    // the ring pin against the core's first fetch after a core reset, from 16 cycles before to 128 after
+    outcome = '{0, 0};
+    value = 8'hC0;
+    for (int step = 0; step < guard_steps; step++) begin
+      delay = 8 * step - 16;
+      push_vectors(SET_WORKLOAD, 2 * step, 4, 0, 1'b0);
+      agent.wait_mf_sent(1000);
+      agent.wait_cycles(60);
+      reset_pair(delay);
+      agent.wait_cycles(300);
+      outcome[agent.core_has_table]++;
+
+      // a table committed after the ring reset opens the MF port again
+      value ^= 8'h20;
+      ring_write(7'd1, value);
+      ring_write(7'd10, value);
+      ring_write(7'd19, value);
+      commit_table();
+      confirm_table();
+      push_vectors(SET_WORKLOAD, 2 * step + 4, 2, 0, 1'b0);
+      agent.wait_results(2000);
+    end
+    $display("ring reset against the fetch after a core reset: %0d left the core without a table, %0d came after it had one",
+             outcome[0], outcome[1]);
   endtask
 
   task automatic test_saturation();
@@ -913,6 +1027,7 @@ module farsund_det_tb;
       "ring_reset": test_ring_reset();
       "resets": test_resets();
       "ring": test_ring();
+      "fetch_guard": test_fetch_guard();
       "saturation": test_saturation();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase

@@ -182,26 +182,21 @@ module ring_chain_tb;
   endfunction
 
   // hop count h reaches node h, which acts on byte 2
+  // The bench's copy changes as the frame leaves, a little before the node acts on it. That is safe here because
+  // no vector is offered before STATUS shows the commit fetched, and it keeps forks out of the main sequence.
   task automatic ring_write(int node, logic [6:0] address, logic [7:0] value);
-    int target;
-    target = master.bytes_sent + 3;
-    fork
-      master.write_register(node[7:0], address, value);
-      begin
-        wait (master.bytes_sent >= target);
-        if (address < 7'd27) begin
-          node_bytes[node][address] = (address % 3 == 2) ? {6'b0, value[1:0]} : value;
-        end else if (address == ADDRESS_CONTROL && value[0]) begin
-          if (node == 0) begin
-            agent_a.node_set(node_table(0), 1'b1);
-            agent_a.node_commit();
-          end else begin
-            agent_b.node_set(node_table(1), 1'b1);
-            agent_b.node_commit();
-          end
-        end
+    if (address < 7'd27) begin
+      node_bytes[node][address] = (address % 3 == 2) ? {6'b0, value[1:0]} : value;
+    end else if (address == ADDRESS_CONTROL && value[0]) begin
+      if (node == 0) begin
+        agent_a.node_set(node_table(0), 1'b1);
+        agent_a.node_commit();
+      end else begin
+        agent_b.node_set(node_table(1), 1'b1);
+        agent_b.node_commit();
       end
-    join
+    end
+    master.write_register(node[7:0], address, value);
   endtask
 
   task automatic write_table(int node, table_t weights);
@@ -212,6 +207,33 @@ module ring_chain_tb;
         ring_write(node, address[6:0], value);
       end
     end
+  endtask
+
+  task automatic run_clocks();
+    fork
+      forever begin
+        #(core_low) core_clk = 1'b1;
+        #(core_high) core_clk = 1'b0;
+      end
+      begin
+        #3.217;
+        forever begin
+          ring_clk_a = 1'b1;
+          #(RING_PERIOD / 2.0);
+          ring_clk_a = 1'b0;
+          #(RING_PERIOD / 2.0);
+        end
+      end
+      begin
+        #7.5;
+        forever begin
+          ring_clk_b = 1'b1;
+          #(RING_PERIOD / 2.0);
+          ring_clk_b = 1'b0;
+          #(RING_PERIOD / 2.0);
+        end
+      end
+    join_none
   endtask
 
   task automatic finish_run();
@@ -248,29 +270,8 @@ module ring_chain_tb;
       end
     end
 
+    run_clocks();
     fork
-      forever begin
-        #(core_low) core_clk = 1'b1;
-        #(core_high) core_clk = 1'b0;
-      end
-      begin
-        #3.217;
-        forever begin
-          ring_clk_a = 1'b1;
-          #(RING_PERIOD / 2.0);
-          ring_clk_a = 1'b0;
-          #(RING_PERIOD / 2.0);
-        end
-      end
-      begin
-        #7.5;
-        forever begin
-          ring_clk_b = 1'b1;
-          #(RING_PERIOD / 2.0);
-          ring_clk_b = 1'b0;
-          #(RING_PERIOD / 2.0);
-        end
-      end
       begin
         #(WATCHDOG_NS);
         fail("watchdog");
