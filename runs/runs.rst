@@ -44,3 +44,12 @@ estimates and ideal clocks. Area is standard-cell area.
      - not run
      - not run
      - 4,153 in the spine rows
+   * - `r07 <r07_tile_signoff.rst>`_
+     - det_tile
+     - sign-off, SIGNOFF PASS
+     - 0 (worst +36.0)
+     - 0
+     - +9.28
+     - none left
+     - 0
+     - 2,410

@@ -1,0 +1,16 @@
+name,figure,value
+det_tile,bench_cycles_per_vector,24
+det_tile,bench_workload_end_ns,14682.7
+det_tile,bench_workload_start_ns,13258.2
+det_tile,cell_area_um2,2410.22
+det_tile,core_area_um2,3753.24
+det_tile,die_area_um2,4023.61
+det_tile,excepted_endpoints,0
+det_tile,exceptions,2
+det_tile,hold_slack_ns,0.009284
+det_tile,period_ns,0.889
+det_tile,power_mw,0.916397
+det_tile,setup_slack_ns,0.035959
+det_tile,synth_cells,16320
+det_tile,timed_endpoints,8064
+det_tile,wire_length_um,91317.4
