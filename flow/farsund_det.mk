@@ -9,7 +9,10 @@ TOP_RTL := rtl/det_pkg.sv rtl/det_sync.sv rtl/det_clock_gate.sv rtl/det_skid_buf
            rtl/det_iter_store.sv rtl/det_bcast.sv rtl/det_seq.sv rtl/det_mf_in.sv rtl/det_sym_out.sv \
            rtl/det_loop_check.sv rtl/farsund_det.sv
 TOP_SDC := constraints/$(TOP_NAME)/func.sdc
+TOP_SIGNAL_LAYERS := M2-M7
 TOP_COMMON := flow/common/load.tcl flow/common/kit.mk tools/tools.mk flow/$(TOP_NAME).mk $(TOP_SDC)
+TOP_COMMON += $(PNR_SETTINGS)
+TOP_REPORTS := flow/common/reports.tcl flow/common/clock_report.tcl
 
 # the tile is a macro here, by the views that the tile flow writes
 TOP_TILE_VIEWS := build/det_tile/views
@@ -24,18 +27,22 @@ TOP_SS_LIBS := $(TOP_TILE_VIEWS)/det_tile_ss.lib $(TOP_SRAM_SS_LIBS)
 TOP_FF_LIBS := $(TOP_TILE_VIEWS)/det_tile_ff.lib $(TOP_SRAM_FF_LIBS)
 TOP_VIEWS := $(TOP_TILE_VIEWS)/det_tile.lef $(TOP_TILE_VIEWS)/det_tile_ss.lib $(TOP_TILE_VIEWS)/det_tile_ff.lib \
              $(TOP_SRAM_FF_LIBS)
+TOP_TILE_GDS := build/det_tile/final/det_tile.gds
 
 # settings that every layout stage reads
-top_env = TOP=$(TOP_NAME) SDC=$(TOP_SDC) SIGNAL_LAYERS=M2-M7 STAGE_DIR=$(TOP_DIR)/$(1) DESIGN_IN=$(2) \
+top_env = TOP=$(TOP_NAME) SDC=$(TOP_SDC) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) STAGE_DIR=$(TOP_DIR)/$(1) DESIGN_IN=$(2) \
+          PNR_SETTINGS="$(PNR_SETTINGS)" \
           EXTRA_LEFS="$(TOP_LEFS)" EXTRA_SS_LIBS="$(TOP_SS_LIBS)" EXTRA_FF_LIBS="$(TOP_FF_LIBS)" \
           SCAN_ENABLE=scan_en SCAN_CHAINS="core_clk:80-94 ring_clk:95" SCAN_NOT_LAST='*stage1*'
-top_stage = mkdir -p $(TOP_DIR)/$(1) && $(call top_env,$(1),$(2)) \
-            $(PNR_RUN) -log $(TOP_DIR)/$(1)/$(1).log $(3) > /dev/null
+top_stage = mkdir -p $(TOP_DIR)/$(1) && $(4) $(call top_env,$(1),$(2)) \
+            $(PNR_RUN) -log $(TOP_DIR)/$(1)/$(1)$(5).log $(3) > /dev/null \
+            || { tail -20 $(TOP_DIR)/$(1)/$(1)$(5).log; false; }
 
-.PHONY: $(TOP_NAME) $(TOP_NAME)-synth $(TOP_NAME)-floorplan $(TOP_NAME)-pdn \
-        $(TOP_NAME)-scan $(TOP_NAME)-gplace $(TOP_NAME)-place $(TOP_NAME)-picture
+.PHONY: $(TOP_NAME) $(TOP_NAME)-synth $(TOP_NAME)-floorplan $(TOP_NAME)-pdn $(TOP_NAME)-scan $(TOP_NAME)-gplace \
+        $(TOP_NAME)-place $(TOP_NAME)-cts $(TOP_NAME)-grt $(TOP_NAME)-route $(TOP_NAME)-eco $(TOP_NAME)-final \
+        $(TOP_NAME)-gds $(TOP_NAME)-picture
 
-$(TOP_NAME): $(TOP_NAME)-place $(TOP_NAME)-picture
+$(TOP_NAME): $(TOP_NAME)-final $(TOP_NAME)-gds $(TOP_NAME)-picture
 
 # SRAM views for the FF corner
 $(TOP_DIR)/srams/%_ff.lib: $(KIT_LIB_DIR)/%.lib
@@ -70,11 +77,12 @@ $(TOP_DIR)/pdn/$(TOP_NAME).odb: $(TOP_DIR)/stamps/pdn
 
 # scan flops in place of the plain ones
 $(TOP_NAME)-scan: $(TOP_DIR)/scan/$(TOP_NAME).odb
-$(TOP_DIR)/stamps/scan: $(TOP_DIR)/pdn/$(TOP_NAME).odb flow/$(TOP_NAME)/scan.tcl flow/common/scan_cells.tcl \
+$(TOP_DIR)/stamps/scan: $(TOP_DIR)/pdn/$(TOP_NAME).odb flow/common/scan_swap.tcl flow/common/scan_cells.tcl \
                         $(TOP_COMMON) FORCE
 	$(content_stamp)
 $(TOP_DIR)/scan/$(TOP_NAME).odb: $(TOP_DIR)/stamps/scan
-	$(call top_stage,scan,$(TOP_DIR)/pdn/$(TOP_NAME).odb,flow/$(TOP_NAME)/scan.tcl)
+	$(call top_stage,scan,$(TOP_DIR)/pdn/$(TOP_NAME).odb,flow/common/scan_swap.tcl)
+	cat $(TOP_DIR)/scan/scan.rpt
 
 # global placement and chains
 $(TOP_NAME)-gplace: $(TOP_DIR)/gplace/$(TOP_NAME).odb
@@ -87,15 +95,66 @@ $(TOP_DIR)/gplace/$(TOP_NAME).odb: $(TOP_DIR)/stamps/gplace
 
 # repair, detailed placement and reports
 $(TOP_NAME)-place: $(TOP_DIR)/place/$(TOP_NAME).odb
-$(TOP_DIR)/stamps/place: $(TOP_DIR)/gplace/$(TOP_NAME).odb flow/$(TOP_NAME)/place.tcl flow/common/reports.tcl \
-                         $(TOP_COMMON) FORCE
+$(TOP_DIR)/stamps/place: $(TOP_DIR)/gplace/$(TOP_NAME).odb flow/$(TOP_NAME)/place.tcl $(TOP_REPORTS) $(TOP_COMMON) FORCE
 	$(content_stamp)
 $(TOP_DIR)/place/$(TOP_NAME).odb: $(TOP_DIR)/stamps/place
 	$(call top_stage,place,$(TOP_DIR)/gplace/$(TOP_NAME).odb,flow/$(TOP_NAME)/place.tcl)
 	cat $(TOP_DIR)/place/summary.rpt
 
-# picture of the placed top
-$(TOP_NAME)-picture: $(TOP_DIR)/place/$(TOP_NAME).png
-$(TOP_DIR)/place/$(TOP_NAME).png: $(TOP_DIR)/place/$(TOP_NAME).odb flow/$(TOP_NAME)/picture.tcl
-	DEF_IN=$(TOP_DIR)/place/$(TOP_NAME).def PICTURE=$@ EXTRA_LEFS="$(TOP_LEFS)" \
-	    $(VIEWER_RUN) flow/$(TOP_NAME)/picture.tcl > $(TOP_DIR)/place/picture.log
+# clock trees, their balance against the tiles, and the repairs after them
+$(TOP_NAME)-cts: $(TOP_DIR)/cts/$(TOP_NAME).odb
+$(TOP_DIR)/stamps/cts: $(TOP_DIR)/place/$(TOP_NAME).odb flow/$(TOP_NAME)/cts.tcl flow/$(TOP_NAME)/clock_balance.tcl \
+                       $(TOP_REPORTS) $(TOP_COMMON) FORCE
+	$(content_stamp)
+$(TOP_DIR)/cts/$(TOP_NAME).odb: $(TOP_DIR)/stamps/cts
+	$(call top_stage,cts,$(TOP_DIR)/place/$(TOP_NAME).odb,flow/$(TOP_NAME)/cts.tcl)
+	cat $(TOP_DIR)/cts/summary.rpt
+
+# global route, judged for overflow, and repairs on its wires
+$(TOP_NAME)-grt: $(TOP_DIR)/grt/$(TOP_NAME).odb
+$(TOP_DIR)/stamps/grt: $(TOP_DIR)/cts/$(TOP_NAME).odb flow/$(TOP_NAME)/grt.tcl $(TOP_REPORTS) $(TOP_COMMON) FORCE
+	$(content_stamp)
+$(TOP_DIR)/grt/$(TOP_NAME).odb: $(TOP_DIR)/stamps/grt
+	$(call top_stage,grt,$(TOP_DIR)/cts/$(TOP_NAME).odb,flow/$(TOP_NAME)/grt.tcl,CLOCK_TREE_BUILT=1)
+	cat $(TOP_DIR)/grt/summary.rpt
+
+# detailed route, fillers and the antenna check
+$(TOP_NAME)-route: $(TOP_DIR)/route/$(TOP_NAME).odb
+$(TOP_DIR)/stamps/route: $(TOP_DIR)/grt/$(TOP_NAME).odb flow/$(TOP_NAME)/route.tcl $(TOP_COMMON) FORCE
+	$(content_stamp)
+$(TOP_DIR)/route/$(TOP_NAME).odb: $(TOP_DIR)/stamps/route
+	$(call top_stage,route,$(TOP_DIR)/grt/$(TOP_NAME).odb,flow/$(TOP_NAME)/route.tcl,CLOCK_TREE_BUILT=1)
+	cat $(TOP_DIR)/route/route.rpt
+
+# last repairs on the routed top, on extracted wires, with both corners and then with SS alone
+$(TOP_NAME)-eco: $(TOP_DIR)/eco/$(TOP_NAME).odb
+$(TOP_DIR)/stamps/eco: $(TOP_DIR)/route/$(TOP_NAME).odb flow/$(TOP_NAME)/eco.tcl flow/$(TOP_NAME)/extract.tcl \
+                       $(TOP_COMMON) FORCE
+	$(content_stamp)
+$(TOP_DIR)/eco/$(TOP_NAME).odb: $(TOP_DIR)/stamps/eco
+	$(call top_stage,eco,$(TOP_DIR)/route/$(TOP_NAME).odb,flow/$(TOP_NAME)/eco.tcl,CLOCK_TREE_BUILT=1)
+	$(call top_stage,eco,$(TOP_DIR)/eco/$(TOP_NAME).odb,flow/$(TOP_NAME)/eco.tcl,CLOCK_TREE_BUILT=1 CORNER=ss,_ss)
+	cat $(TOP_DIR)/eco/eco.rpt
+
+# final database, netlist, parasitics and reports
+$(TOP_NAME)-final: $(TOP_DIR)/final/$(TOP_NAME).odb
+$(TOP_DIR)/stamps/final: $(TOP_DIR)/eco/$(TOP_NAME).odb flow/$(TOP_NAME)/final.tcl flow/$(TOP_NAME)/extract.tcl \
+                         $(TOP_REPORTS) $(TOP_COMMON) FORCE
+	$(content_stamp)
+$(TOP_DIR)/final/$(TOP_NAME).odb: $(TOP_DIR)/stamps/final
+	$(call top_stage,final,$(TOP_DIR)/eco/$(TOP_NAME).odb,flow/$(TOP_NAME)/final.tcl,CLOCK_TREE_BUILT=1)
+	cat $(TOP_DIR)/final/summary.rpt
+$(TOP_DIR)/final/$(TOP_NAME).def $(TOP_DIR)/final/$(TOP_NAME).v: $(TOP_DIR)/final/$(TOP_NAME).odb ;
+
+# layout merged with the tiles' and the cells' GDS; the SRAMs have no layout and stay empty
+$(TOP_NAME)-gds: $(TOP_DIR)/final/$(TOP_NAME).gds
+$(TOP_DIR)/final/$(TOP_NAME).gds: $(TOP_DIR)/final/$(TOP_NAME).def $(TOP_TILE_GDS) flow/common/gds.py flow/common/kit.mk
+	DEF_IN=$< GDS_OUT=$@ EXTRA_LEFS="$(TOP_LEFS)" EXTRA_GDS=$(TOP_TILE_GDS) GDS_ALLOW_EMPTY='fake.*' \
+	    $(GDS_MERGE_RUN) flow/common/gds.py > $(TOP_DIR)/final/gds.log 2>&1 || { tail -20 $(TOP_DIR)/final/gds.log; false; }
+	tail -3 $(TOP_DIR)/final/gds.log
+
+# picture of the routed top
+$(TOP_NAME)-picture: $(TOP_DIR)/final/$(TOP_NAME).png
+$(TOP_DIR)/final/$(TOP_NAME).png: $(TOP_DIR)/final/$(TOP_NAME).def flow/common/picture.tcl
+	DEF_IN=$< PICTURE=$@ PICTURE_RESOLUTION=0.4 EXTRA_LEFS="$(TOP_LEFS)" $(VIEWER_RUN) flow/common/picture.tcl \
+	    > $(TOP_DIR)/final/picture.log

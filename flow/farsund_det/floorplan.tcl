@@ -15,22 +15,29 @@ lassign [master_size fakeram7_64x256] gram_width gram_height
 lassign [master_size fakeregfile_128x64] iterate_width iterate_height
 
 # die width
-# Positions step by 0.432 um, the least common multiple of the site (0.054) and the M5 pitch (0.048),
-# so that every tile's south pins fall on M5 tracks.
+# Tile columns start on whole steps of 0.432 um, the least common multiple of the site (0.054) and the M5 pitch
+# (0.048), so that every tile's south pins fall on M5 tracks. The tile is no whole number of steps wide, so the
+# column pitch is the largest whole number of steps within a tile and 12 um, and the channels take the rest.
+# With channels of whole steps only every fourth column had its pins on tracks, and the router found no way into
+# the others.
 set step 0.432
-set channel [expr {floor(12.0 / $step) * $step}]
-set margin $channel
-set column_pitch [expr {$tile_width + $channel}]
+set margin [expr {floor(12.0 / $step) * $step}]
+set column_pitch [expr {floor(($tile_width + 12.0) / $step) * $step}]
+set channel [expr {$column_pitch - $tile_width}]
 set die_width [expr {2 * $margin + 8 * $tile_width + 7 * $channel}]
 
 # die height
 # The spine holds the Gram macros and eight rows above and below them, which cover the keep-outs along the
-# tiles and around the macros. It grows by rows until the north row's pins fall on M4 tracks (0.048 um) with
-# the south row mirrored below it.
+# tiles and around the macros. The buses along the spine, about 1,100 wires where a Gram macro stands, cross the
+# macro on M6 alone, which holds about 500 of them with the router's reserve, and horizontal wires have no way
+# over the tiles. So the spine has room rows above and below the macros, whose M2, M4 and M6 tracks carry the
+# rest at about three quarters of their capacity. The spine then grows by rows until the north row's pins fall
+# on M4 tracks (0.048 um) with the south row mirrored below it.
 set row_height 0.27
 set track 0.048
 set edge [expr {4 * $row_height}]
-set spine_rows [expr {int(ceil(($gram_height + 16 * $row_height) / $row_height))}]
+set room_rows 36
+set spine_rows [expr {int(ceil(($gram_height + (16 + 2 * $room_rows) * $row_height) / $row_height))}]
 proc off_track {value} { expr {abs($value / $::track - round($value / $::track)) > 0.01} }
 while {[off_track [expr {$edge + $tile_height + $spine_rows * $row_height}]]} { incr spine_rows }
 set spine [expr {$spine_rows * $row_height}]
@@ -81,7 +88,31 @@ foreach name [lsort -dictionary [lmap tile $tiles {get_full_name $tile}]] {
 
 # gram macros
 # The macros of a pair face each other's pin edge across a strip that holds the bank select and output registers.
-set strip [expr {30 * $step}]
+# Over a thousand pins face the strip, and their wires leave it along its length, so it is 50 steps wide: at 30
+# (12.96 um) the global route overflowed in every strip.
+set strip [expr {50 * $step}]
+
+# A macro's signal pins are short M4 stubs on its pin edge, one on every M4 track in the iterate macros. The edge
+# is put so that the stubs lie midway between two M5 tracks (0.012 um past each multiple of 0.048): an M5 track
+# across the stubs drew the vias of neighbouring pins onto one track, and the router left 300 violations at each
+# iterate macro placed so.
+proc stub_length {master} {
+    foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        return [expr {[$box getDX] / double($::dbu)}]
+    }
+}
+proc west_pin_edge {x length} {
+    expr {round(($x + $length / 2 - 0.036) / $::track) * $::track + 0.036 - $length / 2}
+}
+proc east_pin_edge {x length} {
+    expr {round(($x - $length / 2 - 0.036) / $::track) * $::track + 0.036 + $length / 2}
+}
+set gram_stub [stub_length fakeram7_64x256]
+set iterate_stub [stub_length fakeregfile_128x64]
+puts $report "macro pin stubs: Gram [format %.3f $gram_stub] um, iterate [format %.3f $iterate_stub] um, midway between M5 tracks"
+
 set gram_y [expr {round(($spine_bottom + ($spine - $gram_height) / 2) / $track) * $track}]
 set grams [get_cells -filter "ref_name == fakeram7_64x256" -hierarchical *]
 if {[llength $grams] != 8} { error "[llength $grams] Gram macros, not 8" }
@@ -89,10 +120,10 @@ foreach name [lsort -dictionary [lmap macro $grams {get_full_name $macro}]] {
     if {![regexp {u_bank(\d)_macro(\d)\W} $name -> bank pair]} { error "Gram macro $name has no bank and index" }
     set centre [expr {$margin + (2 * $pair + 1) * $tile_width + 2 * $pair * $channel + $channel / 2}]
     if {$bank == 0} {
-        set x [expr {$centre - $strip / 2 - $gram_width}]
+        set x [expr {[east_pin_edge [expr {$centre - $strip / 2}] $gram_stub] - $gram_width}]
         place_macro -macro_name $name -location [list $x $gram_y] -orientation MY -exact
     } else {
-        set x [expr {$centre + $strip / 2}]
+        set x [west_pin_edge [expr {$centre + $strip / 2}] $gram_stub]
         place_macro -macro_name $name -location [list $x $gram_y] -orientation R0 -exact
     }
     dict set gram_edges $pair $bank [list $x [expr {$x + $gram_width}]]
@@ -112,7 +143,7 @@ foreach name [lsort -dictionary [lmap macro $iterates {get_full_name $macro}]] {
     set gap_left [lindex [dict get $gram_edges $first 1] 1]
     set gap_right [lindex [dict get $gram_edges [expr {$first + 1}] 0] 0]
     set third [expr {($gap_right - $gap_left) / 3}]
-    set x [expr {$gap_left + ($role + 1) * $third - $iterate_width - $halo_x}]
+    set x [west_pin_edge [expr {$gap_left + ($role + 1) * $third - $iterate_width - $halo_x}] $iterate_stub]
     place_macro -macro_name $name -location [list $x $iterate_y] -orientation R0 -exact
     puts $report [format "%-40s %s copy at %8.3f %8.3f" $name $copy $x $iterate_y]
 }
@@ -169,7 +200,15 @@ for {set column 0} {$column < 8} {incr column} {
     }
     dict set south $column $names
 }
-dict lappend south 3 {*}[port_bits {scan_en ring_strobe_in ring_data_in* ring_strobe_out ring_data_out*}]
+# The ring node, the sequencer and the clock roots share the middle of the spine, so the ring ports, scan_en, the
+# clocks and the resets come up the middle channel, with the clocks and resets at its centre. With the ring ports
+# beside the Gram strip of pair 1 the ring node's 700 registers were placed in that strip, and the global route
+# overflowed there.
+set middle [dict get $south 4]
+set half [expr {[llength $middle] / 2}]
+dict set south 4 [concat [lrange $middle 0 [expr {$half - 1}]] [port_bits {ring_strobe_in ring_data_in*}] \
+    {core_clk core_rst_n ring_clk ring_rst_n} [port_bits {ring_strobe_out ring_data_out* scan_en}] \
+    [lrange $middle $half end]]
 set own {}
 for {set chain 80} {$chain < 96} {incr chain} { lappend own [format {scan_in[%d]} $chain] [format {scan_out[%d]} $chain] }
 dict lappend south 5 {*}$own
@@ -177,9 +216,7 @@ dict for {column names} $south {
     set x [expr {[channel_centre $column] - $channel_pitch * [llength $names] / 2}]
     place_row $names M5 $x 0 $channel_pitch
 }
-# clocks and resets in the middle channel, where the core clock rises to the spine
-place_row {core_clk core_rst_n ring_clk ring_rst_n} M5 [expr {[channel_centre 4] - 1.44}] 0 0.96
-puts $report "ports: gram_* and mf_* west, sym_* east, both centred on the spine; scan_*, ring_*, clocks and resets south in the channels"
+puts $report "ports: gram_* and mf_* west, sym_* east, both centred on the spine; scan_*, ring_*, clocks and resets south in the channels, the last two in the middle one"
 
 close $report
 write_db [file join $out_dir $::env(TOP).odb]

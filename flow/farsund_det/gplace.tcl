@@ -1,6 +1,11 @@
 source flow/common/load.tcl
 set out_dir $::env(STAGE_DIR)
 
+# settings of the layout tool, kept with the tools
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+    source $::env(PNR_SETTINGS)
+}
+
 # The weakest cells and the hold buffers are kept out of repairs, which else string thousands of them along
 # the broadcast buses that cross the spine.
 set_dont_use {*xp*_ASAP7_* *x1p*_ASAP7_* HB*}

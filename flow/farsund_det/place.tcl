@@ -1,11 +1,52 @@
 source flow/common/load.tcl
 set out_dir $::env(STAGE_DIR)
+
+# settings of the layout tool, kept with the tools
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+    source $::env(PNR_SETTINGS)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # The weakest cells and the hold buffers are kept out of repairs, which else string thousands of them along
 # the broadcast buses that cross the spine.
 set_dont_use {*xp*_ASAP7_* *x1p*_ASAP7_* HB*}
+
+# port buffers
+# Every port meets a buffer first. buffer_ports passes over inputs under case analysis, such as scan_en, so a
+# port that still meets other cells gets its buffer by hand, and so does one whose buffer a repair took out. The
+# clocks get theirs from the tree, and the supplies none.
+proc data_ports {} {
+    set ports {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in {core_clk ring_clk}} continue
+        if {[[[ord::get_db_block] findBTerm $name] getSigType] in {POWER GROUND}} continue
+        lappend ports $port
+    }
+    return $ports
+}
+proc buffer_bare_ports {cell} {
+    foreach port [data_ports] {
+        set name [get_full_name $port]
+        set net [get_nets -of_objects $port]
+        set side [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
+        set masters [lmap pin [get_pins -quiet -of_objects $net -filter "direction == $side"] {
+            get_property [get_cells -of_objects $pin] ref_name
+        }]
+        if {[llength $masters] && [lsearch -not -regexp $masters {^BUF}] < 0} continue
+        regsub -all {\W} $name _ base
+        if {$side eq "input"} {
+            insert_buffer -buffer_cell $cell -net $net -buffer_name ${base}_port -net_name ${base}_port
+        } else {
+            insert_buffer -buffer_cell $cell -load_pins $port -buffer_name ${base}_port \
+                -net_name ${base}_port
+        }
+    }
+}
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+buffer_bare_ports BUFx4_ASAP7_75t_L
+global_connect
 
 # electrical repair, with buffer trees on the reset, scan_en and sym_ready
 estimate_parasitics -placement
@@ -18,6 +59,19 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 improve_placement
 
+# port buffers kept
+# The setup repair takes out a port's buffer where that gains time, so such a port gets a strong one back. From
+# here on the buffers at the ports stay as this stage sized and placed them, since a cell under dont_touch is
+# moved by no later step.
+buffer_bare_ports BUFx12f_ASAP7_75t_L
+detailed_placement
+foreach port [data_ports] {
+    set side [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
+    set pins [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == $side"]
+    set_dont_touch [get_cells -of_objects $pins]
+}
+global_connect
+
 # The moves of detailed placement leave a few slews just over their limit, so the repair runs once more.
 estimate_parasitics -placement
 repair_design
@@ -28,25 +82,6 @@ check_placement -verbose
 estimate_parasitics -placement
 source flow/common/reports.tcl
 
-# spine utilization
-# Rows lie in the spine alone, cut around the macros, so the standard cells are measured against the rows.
-set row_area 0.0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu) / $dbu}]
-}
-set spine_cells 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} {
-        set spine_cells [expr {$spine_cells + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-    }
-}
-set summary [open [file join $out_dir summary.rpt] a]
-puts $summary [format "row area                 %8.1f um2" $row_area]
-puts $summary [format "standard cells in rows   %8.1f um2, %.1f %% (taps included)" $spine_cells [expr {100 * $spine_cells / $row_area}]]
-close $summary
-
 # static drop
 # The grid is fed over its M9 pins, and the tiles' views carry no power, so the figure covers the spine's
 # cells and the SRAMs alone. M8 and M9 need the extraction rules' resistance, which the platform leaves out.
@@ -54,7 +89,8 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 set summary [open [file join $out_dir summary.rpt] a]
 foreach net {VDD VSS} {
-    with_output_to_variable drop { analyze_power_grid -net $net -corner ss -voltage_file [file join $out_dir $net.csv] }
+    set voltages [file join $out_dir $net.csv]
+    with_output_to_variable drop { analyze_power_grid -net $net -corner ss -voltage_file $voltages }
     if {![regexp {Percentage drop\s*:\s*([0-9.]+)} $drop -> percent]} { error "no drop reported for $net" }
     puts $summary [format "static drop on %-3s        %8.2f %% (tiles without power)" $net $percent]
 }
