@@ -126,9 +126,14 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "utilization %.1f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
-          $utilization $cell_area $macro_area $core_area]
+set row_area 0.0
+foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    set row_area [expr {$row_area + [$rbox dx] * double([$rbox dy]) / ($dbu * $dbu)}]
+}
+set utilization [expr {100.0 * $cell_area / $row_area}]
+puts [format "utilization %.1f%% of the rows (cells %.1f um2, rows %.1f um2, macros %.1f um2, core %.1f um2)" \
+          $utilization $cell_area $row_area $macro_area $core_area]
 
 if {$level eq "det_tile"} {
     set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
@@ -189,7 +194,7 @@ if {$level eq "farsund_det"} {
 
     set gram_macros 0
     set iterate_macros 0
-    set blockages [llength [$block getBlockages]]
+    set macro_boxes {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {$master eq "fakeram7_64x256"} {
@@ -203,9 +208,26 @@ if {$level eq "farsund_det"} {
         if {[$box yMin] > $spine_y + 60 * $dbu || [$box yMax] < $spine_y - 60 * $dbu} {
             fail "[$inst getName] is not in the spine"
         }
-        if {[$inst getHalo] eq "NULL" && $blockages == 0} {
-            fail "[$inst getName] has no keep-out"
+        lappend macro_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
+    # keep-outs: no row and no standard cell within a micron of a macro
+    set keep_out [expr {1 * $dbu}]
+    set crowded 0
+    foreach entry $macro_boxes {
+        lassign $entry name x0 y0 x1 y1
+        foreach row [$block getRows] {
+            set rbox [$row getBBox]
+            if {[$rbox xMin] < $x1 + $keep_out && [$rbox xMax] > $x0 - $keep_out &&
+                [$rbox yMin] < $y1 + $keep_out && [$rbox yMax] > $y0 - $keep_out} {
+                fail "row [$row getName] enters the keep-out of $name"
+                incr crowded
+                break
+            }
         }
+    }
+    if {$crowded == 0} {
+        pass "no row within 1 um of a macro"
     }
     if {$gram_macros == 8 && $iterate_macros == 6} {
         pass "8 Gram and 6 iterate macros in the spine"
