@@ -83,3 +83,7 @@ handoff: all $(TOP_VIEW_FILES)
 
 clean:
 	rm -rf build/det_tile build/farsund_det build/signoff build/checks build/handoff
+
+# the README's picture: the routed top, reduced to 32 colours
+doc/images/farsund_det_routed.png: $(TOP_DIR)/final/$(TOP_NAME).png
+	convert $< -colors 32 $@

@@ -22,37 +22,37 @@ any other layout. Each check runs on at most 4 threads.
 Checks
 ------
 
-The results below were taken on the routed tile (with its extracted SPEF) and
-the placed top (with wires estimated from placement and ideal clocks).
+The results below were taken on the routed tile and the routed top of runs
+r07 and r10 (commit e3b53fd), with the parasitics that each level's flow
+extracted and sign-off's figures for the drop.
 
 ============== ========================== ======================================== ========================================
 check          command                    pass rule                                last result
 ============== ========================== ======================================== ========================================
-flat timing    ``make check-flat-timing`` setup and hold slack not negative in     FAIL: setup +45.7 ps, hold -15.8 ps at
-                                          ``func`` and ``shift`` at SS and FF,     FF (SRAM write data of the top, before
-                                          every loaded net annotated               hold repair)
+flat timing    ``make check-flat-timing`` setup and hold slack not negative in     PASS: worst setup +5.5 ps, worst hold
+                                          ``func`` and ``shift`` at SS and FF,     +7.6 ps over both modes at SS and FF
+                                          every loaded net annotated
 scan shift     ``make check-scan-shift``  every bit of a random pattern arrives at PASS: 96 chains of 370 to 398 flops,
                                           each of the 96 ``scan_out`` ports after  6,144 bits
                                           the chain's length, with the chain's
                                           inversion, and no output is known
                                           earlier
-four-state     ``make check-four-state``  after both resets at their minimum       RTL PASS. Netlists FAIL: ``mf_ready``
-                                          length from an unknown start,            unknown from 9.8 ns to the end of the
-                                          ``gram_ready``, ``mf_ready``,            run
-                                          ``sym_valid`` and the ring outputs are
+four-state     ``make check-four-state``  after both resets at their minimum       PASS on the RTL and on the routed
+                                          length from an unknown start,            netlists: control outputs known in 439
+                                          ``gram_ready``, ``mf_ready``,            core and 36 ring samples, ``scan_out``
+                                          ``sym_valid`` and the ring outputs are   known after 520 shifts
                                           known, and ``scan_out`` is known after
                                           520 shifts
-clock report   ``make check-clocks``      utilization and the latency of every     PASS: tile 63.3% of rows, ``core_clk``
-                                          clock at SS and FF are reported for both 147.2 to 155.0 ps (skew 7.8 ps) at SS,
-                                          levels                                   84.2 to 93.9 ps at FF. Top 18.8% of
-                                                                                   rows, no clock tree yet
-threshold mix  ``make check-vt``          SLVT at most 25% of the cells of each    PASS: tile 2.83%, top 5.74%, whole 3.10%
+clock report   ``make check-clocks``      utilization and the latency of every     PASS: both levels and 6 clock latencies
+                                          clock at SS and FF are reported for both at SS and FF reported
+                                          levels
+threshold mix  ``make check-vt``          SLVT at most 25% of the cells of each    PASS: largest share 6.27%
                                           level and of the whole
-static drop    ``make check-ir``          tile at most 1%, top at most 2%,         FAIL: tile 1.09% (estimate), top 0.60%
-                                          together at most 3% of 630 mV            (estimate), together 1.69%
+static drop    ``make check-ir``          tile at most 1%, top at most 2%,         PASS: tile 0.16%, top 1.82%, together
+                                          together at most 3% of 630 mV            1.98% (sign-off's figures)
 loop bound     ``make check-loop``        the workload run passes with the loop    PASS: 64 subcarriers, 1,536 iterate
-                                          assertions on, none fires, and each was  writes, no assertion fired
-                                          exercised
+                                          assertions on, none fires, and each was  writes, no assertion fired, 24.000
+                                          exercised                                cycles a vector
 slice distance ``make check-slice``       every slice register within 2 um of its  PASS: 1,979 registers, farthest 1.242 um
                                           site, in the flow's report and in the
                                           layout
@@ -82,15 +82,10 @@ input straight to its output.
 
 **Four-state.** Both reset pins are low from time 0 until just after the
 fourth rising edge of their own clock, and every input is held at a known
-value. The netlist run fails because the core leaves reset about 25 ns before
-the ring node enters it. The core's weight fetch then samples ``fetch_ack``
-while it is still unknown, its state stays unknown, and so does
-``mf_ready``. Held for 40 core cycles, the core reset still fails the same
-way, since the ring reset needs four ring cycles and the acknowledge two more
-core cycles to arrive. The RTL run passes only because an unknown condition
-takes the else branch in RTL. A device could start the fetch from the
-power-up state of the ring node and take its weights as a valid table before
-the ring reset clears them.
+value. An earlier netlist run failed: the core left reset about 25 ns before
+the ring node entered it, and the core's weight fetch sampled an unknown
+acknowledge. The core now holds its fetch off while the ring reset pin is low
+and for 63 core cycles after it rises, and the run passes.
 
 **Static drop.** Sign-off's figure is taken where its report has one for the
 level (``build/signoff/LEVEL/report.json``), as a share of the 630 mV supply

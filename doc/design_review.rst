@@ -25,8 +25,8 @@ the testbench run or flow step that covers it. Runs are named by their
      - The broadcast forces x(i-2) to zero at iterations 1 and 2; B is read
        only at iteration 3.
      - ``lowrate`` (a slot reused while its old x(2) is nonzero); gate
-       simulation from random and all-ones starts (with the first full
-       layout pass)
+       simulation of both levels' netlists from three random and an all-ones
+       start, passed in runs r07 and r10
    * - R2
      - Tile k latches d_k, y_k and its iterate entries at cycle c+3, and the
        next subcarrier overwrites them at cycle 11 + k/2, before the
@@ -79,8 +79,8 @@ the testbench run or flow step that covers it. Runs are named by their
      - medium
      - The symbol output stage sits at the east edge; ``sym_ready`` drives
        only its load enables through a budgeted buffer tree.
-     - sign-off timing of ``sym_ready`` at SS (with the first full layout
-       pass); ``stalls`` with random ``sym_ready``
+     - sign-off timing at SS on the routed top, passed in run r10 (worst
+       setup +2.1 ps over the design); ``stalls`` with random ``sym_ready``
    * - R8
      - A slot-aligned clock gate on the lanes, with position 1 empty, freezes
        column pairs 5 to 7 of slot 0 in the multiplier stages, and the
@@ -96,15 +96,15 @@ the testbench run or flow step that covers it. Runs are named by their
      - medium
      - Tile k receives only entry k mod 2 of y and x(i-2); the lanes and the
        two recurrence slices use separate bands of rows.
-     - the slice placement report; a routed tile with no router violations
-       at the west edge (with the first full layout pass)
+     - the slice placement report (1,979 registers, farthest 1.242 um from
+       its site); the routed tile of run r07 with no router violation
    * - R10
      - One scan chain per tile cannot hold its 1,200 to 1,600 flops within
        500 a chain.
      - low
      - Each tile has five chains; the top's scan ports follow (96 chains).
-     - the floorplan and scan check in CI; the scan shift simulation (with
-       the first full layout pass)
+     - the floorplan and scan check in CI; the scan shift simulation through
+       all 96 chains of the routed netlists, passed
    * - S1
      - A sender has delivered beats 0 to 299 of a 512-beat load when the core
        alone is reset. It goes on with beats 300 to 511 and ``gram_last``,

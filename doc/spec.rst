@@ -1,6 +1,10 @@
 Farsund-DET specification
 =========================
 
+The RTL is frozen as of the first full layout pass of both levels. The
+outlines are fixed: the tile is 58.212 x 69.120 um and the die is 571.428 x
+212.760 um. Later changes to either go through an ECO.
+
 Farsund-DET detects one 16-layer uplink vector per subcarrier for a 64-antenna
 radio unit. For each subcarrier it solves the regularized Gram system A x = y
 with three Chebyshev-accelerated Jacobi iterations, on ASAP7 at 1.125 GHz
@@ -243,10 +247,10 @@ The die is built from the tile outline, the channels and the spine:
 ============ =================================================================
 dimension    derivation
 ============ =================================================================
-width        2 x 11.664 (edges) + 8 x 58.212 (tiles) + 7 x 11.664 (channels)
-             = 570.672 um
-height       2 x 1.080 (edges) + 2 x 69.120 (tiles) + 52.920 (spine, 196 rows)
-             = 193.320 um
+width        2 x 11.664 (edges) + 7 x 69.984 (column pitch) + 58.212 (tile)
+             = 571.428 um
+height       2 x 1.080 (edges) + 2 x 69.120 (tiles) + 72.360 (spine, 268 rows)
+             = 212.760 um
 ============ =================================================================
 
 Two rows of eight tiles lie either side of the horizontal spine. The north
@@ -254,10 +258,11 @@ row is placed R0 and the south row MX, so every tile's south edge faces the
 spine. Tile k sits in column 2(k/4) + (k mod 2), north if k mod 4 is below 2,
 so that Gram macro pair m, which holds rows 4m to 4m+3, lies in the spine
 under columns 2m and 2m+1, the four tiles that read it. The two macros of a
-pair face each other's pin edge across a 12.96 um strip that holds the bank
+pair face each other's pin edge across a 21.6 um strip that holds the bank
 select and the macro output registers. The west iterate copy stands between
-pairs 0 and 1, and the east copy between pairs 2 and 3. The channels between
-tiles (11.664 um) carry each tile's operand bus from the spine to its west
+pairs 0 and 1, and the east copy between pairs 2 and 3. The column pitch is the largest whole number of M5 pitches (0.432 um) within
+a tile and 12 um, so the tiles' spine-edge pins stand on M5 tracks, and the
+channels between tiles (11.772 um) carry each tile's operand bus from the spine to its west
 edge and its results back.
 
 The Gram and MF ports enter on the west edge at the spine, and the symbol

@@ -155,6 +155,6 @@ $(TOP_DIR)/final/$(TOP_NAME).gds: $(TOP_DIR)/final/$(TOP_NAME).def $(TOP_TILE_GD
 
 # picture of the routed top
 $(TOP_NAME)-picture: $(TOP_DIR)/final/$(TOP_NAME).png
-$(TOP_DIR)/final/$(TOP_NAME).png: $(TOP_DIR)/final/$(TOP_NAME).def flow/common/picture.tcl
-	DEF_IN=$< PICTURE=$@ PICTURE_RESOLUTION=0.4 EXTRA_LEFS="$(TOP_LEFS)" $(VIEWER_RUN) flow/common/picture.tcl \
+$(TOP_DIR)/final/$(TOP_NAME).png: $(TOP_DIR)/final/$(TOP_NAME).def flow/common/picture.tcl flow/$(TOP_NAME).mk
+	DEF_IN=$< PICTURE=$@ PICTURE_WIDTH=800 EXTRA_LEFS="$(TOP_LEFS)" $(VIEWER_RUN) flow/common/picture.tcl \
 	    > $(TOP_DIR)/final/picture.log

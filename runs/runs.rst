@@ -53,3 +53,57 @@ estimates and ideal clocks. Area is standard-cell area.
      - none left
      - 0
      - 2,410
+   * - `r04 <r04_top_clock_tree.rst>`_
+     - farsund_det
+     - clock tree
+     - 0 (worst +0.2)
+     - 0
+     - +6.0
+     - not run
+     - not run
+     - see record
+   * - `r05 <r05_top_global_route.rst>`_
+     - farsund_det
+     - global route and repair
+     - 0 (worst +1.0)
+     - 0
+     - +5.0
+     - 502 tracks
+     - not run
+     - see record
+   * - `r06 <r06_top_detailed_route.rst>`_
+     - farsund_det
+     - detailed route
+     - see record
+     - see record
+     - see record
+     - n/a
+     - 0 router violations
+     - see record
+   * - `r08 <r08_top_signoff_timing.rst>`_
+     - farsund_det
+     - sign-off timing, layout, logic
+     - 0 (worst +2.8)
+     - 0
+     - +4.9
+     - 74 tracks
+     - 0 router violations
+     - 4,369
+   * - `r09 <r09_top_ir_drop.rst>`_
+     - farsund_det
+     - sign-off power and drop
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `r10 <r10_top_signoff.rst>`_
+     - farsund_det
+     - whole sign-off, FAIL (drc, record)
+     - 0 (worst +2.1)
+     - 0
+     - +9.9
+     - not read
+     - 88,896 V6 markers
+     - 4,315

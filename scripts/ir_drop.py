@@ -35,7 +35,9 @@ def from_signoff(path, supply_mv):
     if not check or check.get("status") not in ("pass", "fail"):
         return None
     figures = dict(report.get("figures", {}))
-    figures.update(check.get("figures", {}))
+    # a check's own figures carry their value in a record
+    figures.update({name: entry["value"] if isinstance(entry, dict) else entry
+                    for name, entry in check.get("figures", {}).items()})
     power = figures.get("power_mw", report.get("checks", {}).get("power", {}).get("figures", {}).get("power_mw"))
     if "ir_drop_mv" in figures:
         return 100.0 * float(figures["ir_drop_mv"]) / supply_mv, power

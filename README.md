@@ -9,42 +9,54 @@ second). It is built on ASAP7 as sixteen identical hardened tiles
 64x256 Gram SRAMs, six 128x64 iterate register files, the broadcast
 pipeline, the sequencer and a register-ring node.
 
-![placed top level](doc/images/farsund_det_placed.png)
+![routed top level](doc/images/farsund_det_routed.png)
 
-The picture is the placed top level (two rows of eight tiles, the SRAMs in the
-spine), drawn by `make farsund_det-picture` from run r03.
+The picture is the routed top level of run r10 (two rows of eight tiles, the
+SRAMs in the spine), drawn by `make farsund_det-picture` and reduced to 32
+colours by the rule for `doc/images/farsund_det_routed.png`.
 
 ## Targets and results
 
+Figures are sign-off's unless marked; runs are recorded under `runs/`.
+
 | target | specification | result | run, commit |
 |---|---|---|---|
-| core clock at SS, placed tile | 889 ps | +46.5 ps worst setup slack, ideal clock | r02, 9cf74d5 |
-| core clock at SS, placed top | 889 ps | +73.0 ps worst setup slack, ideal clocks | r03, 38a2237 |
-| hold at FF, placed top | 0 ps | -12.2 ps before clock tree and hold repair | r03, 38a2237 |
-| throughput | at most 24 cycles a vector | see the bench's workload run | open |
-| tile cells | about 25,000 | 16,320 at synthesis, 17,529 placed | r01, r02 |
-| top's own cells | about 12,000 (at most 24,000) | 15,168 at synthesis | r01 |
+| core clock, tile, SS | 889 ps | +36.0 ps setup slack, routed | r07, f736386 |
+| core clock, top, SS | 889 ps | +2.1 ps setup slack, routed | r10, e3b53fd |
+| hold at FF | not negative | +9.28 ps tile, +9.9 ps top | r07, r10 |
+| flat timing of both levels (own check) | not negative | +5.5 ps setup, +7.6 ps hold | r10, e3b53fd |
+| throughput | at most 24 cycles a vector | 24.000 (workload run) | r10, e3b53fd |
+| tile cells | about 25,000 | 16,320 at synthesis, 19,200 routed | r01, r07 |
+| top's own cells | about 12,000 (at most 24,000) | 15,176 at synthesis | r10 |
 | tile outline | 1:1 to 1:1.4 at 58% | 58.212 x 69.120 um, 1:1.19, 58.0% | r02 |
-| die | two rows of eight tiles, channels at most 12 um | 570.672 x 193.320 um, 11.664 um channels | r03 |
-| SLVT share | at most 25% of cells | 1.7% tile, 1.9% top (placed) | r02, r03 |
-| scan chains | at most 500 flops | tile 5 x 398, top 16 of 370 to 390 | r02, r03 |
-| slice registers | within 2 um of their sites | 1,979 of 1,979, farthest 1.17 um (placed) | r02 |
-| static IR drop | 3% a rail (top 2%, tile 1%) | not measured on a routed layout | open |
+| die | two rows of eight tiles, channels at most 12 um | 571.428 x 212.760 um, 11.772 um channels | r10 |
+| SLVT share | at most 25% of cells | 2.1% tile, 5.7% top | r07, r08 |
+| scan chains | at most 500 flops, one clock | 5 x 398 a tile, 16 of 370 to 390 at the top; shift simulation passes | r02, r10 |
+| slice registers | within 2 um of their sites | 1,979 of 1,979, farthest 1.242 um | r07 |
+| static IR drop | 3% a rail: top 2%, tile 1% | 1.82% top, 0.16% tile | r09, r07 |
+| DRC, tile and top | no class beyond a stock block's | tile clean; top 88,896 markers of V6.S.1-2-3 | r07, r10 |
 
-All figures rest on SRAM views that are typical only, timed with a 10%
-derate, so they are estimates.
+All timing and drop figures rest on SRAM views that are typical only, timed
+with a 10% derate, so they are estimates.
 
 ## Status
 
-Closed: the specification, the reference model and its vectors, the RTL of
-both levels at full size, the constraints by mode, and the flow of both
-levels through detailed placement, with the tile's placed netlist proved
-equal to its RTL.
+The tile `det_tile` is signed off (SIGNOFF PASS, run r07). The top level
+`farsund_det` is not signed off: its whole run passed every check but drc,
+which finds V6 spacing markers on the core grid's stacked vias in the spine,
+and record, which waits for a passing run (run r10). Both are listed with
+their figures in `signoff/pending`. The project's own checks all pass. The
+RTL is frozen, with the outlines above.
 
-Open: the clock trees, routing, GDS and the full sign-off of both levels,
-the project's own checks that sign-off does not make, and RTL freeze. The
-design is not signed off. The list of open items with their figures is in
-`signoff/pending` and `tb/pending`.
+Closed: the specification and interface, the reference model and its
+vectors, the RTL of both levels, the testbench (ten runs, coverage 99.7% of
+lines and 98.5% of branches, mutants 28 of 30 and 16 of 20), the constraints
+by mode, both levels through routing and GDS, the hand-off views, the
+project's own checks.
+
+Open: the top's grid via pitch, which needs the top placed and routed again
+from the grid stage, then its recorded sign-off. Six surviving mutants are
+argued unobservable in `doc/verification.rst`, not killed.
 
 ## Layout of the repository
 
@@ -72,9 +84,11 @@ in `tools/README.rst` with their versions and the steps they run.
 ## Use
 
     make ci          # the test command: what continuous integration runs
-    make det_tile    # the tile through placement, its views and its equivalence proof
-    make farsund_det # the top level through placement
-    make signoff     # every level to its layout, then the whole sign-off
+    make det_tile    # the tile to GDS, its views and its equivalence proof
+    make farsund_det # the top level to GDS
+    make signoff     # both levels to GDS, the whole sign-off, then the own checks
+    make handoff     # the views for chip integration, in build/handoff
+    make checks      # the project's own checks
     make model       # regenerate the vectors in tests/cases
 
 `build/` holds every result; it can be a link to a cache folder.
