@@ -30,4 +30,8 @@ VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads $(
 GDS_MERGE := klayout
 GDS_MERGE_RUN = $(GDS_MERGE) -zz -r
 
+# settings of the layout tool that the top's stages source
+PNR_SETTINGS := tools/pnr_settings.tcl
+export PNR_SETTINGS
+
 endif
