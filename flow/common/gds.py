@@ -1,4 +1,5 @@
 import os
+import re
 import pya
 
 # technology and layer map of the kit, with absolute LEF paths
@@ -24,7 +25,7 @@ empty = []
 for index in top.each_child_cell():
     cell = layout.cell(index)
     if cell.is_empty() or cell.bbox().empty():
-        if not (allowed and pya.Regex(allowed).match(cell.name)):
+        if not (allowed and re.match(allowed, cell.name)):
             empty.append(cell.name)
 if empty:
     raise RuntimeError("cells without a layout: " + " ".join(sorted(empty)))

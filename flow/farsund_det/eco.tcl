@@ -32,7 +32,7 @@ proc misses {} {
     list $setup $hold $electrical
 }
 
-extract_wires -for_timing
+extract_wires [file join $out_dir routed.spef]
 lassign [misses] setup hold electrical
 set report [open [file join $out_dir eco.rpt] [expr {$hold_corner ? "w" : "a"}]]
 puts $report "corners: [string toupper $corners]"
@@ -90,7 +90,7 @@ if {$setup < $setup_margin || ($hold_corner && $hold < $hold_margin) || $electri
     global_connect
     check_placement -verbose
 
-    extract_wires -for_timing
+    extract_wires [file join $out_dir repaired.spef]
     lassign [misses] setup hold electrical
     set violations 0
     set drc [open [file join $out_dir route_drc.rpt]]

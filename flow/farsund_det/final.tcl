@@ -9,9 +9,7 @@ write_verilog -remove_cells [lmap cell $::env(KIT_FILL_CELLS) { get_lib_cells $c
 
 # extracted wires
 source flow/farsund_det/extract.tcl
-extract_wires
-write_spef [file join $out_dir $::env(TOP).spef]
-read_spef [file join $out_dir $::env(TOP).spef]
+extract_wires [file join $out_dir $::env(TOP).spef]
 
 # reports, and hold with the scan paths as the shift mode times them
 source flow/common/reports.tcl

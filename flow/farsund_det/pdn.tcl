@@ -13,15 +13,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # spine rails and mesh
 # Each net has an M7 strap every 2.7 um. The rails reach M7 only through single-cut via stacks of about 66 ohm,
-# and at 5.4 um the spine's top rows dropped 2.2%. At 2.7 um the stacks share the current. An iterate macro draws
-# about 8 mW through the two or three M7 straps of each net that cross it, so the straps are 0.416 um wide and M8,
-# which carries no signal, has a strap of each net every 5.4 um. With 0.288 um and 10.8 um the drop at these
-# macros was 3.3%, most of it along M7 to the next M8 strap. The M7 straps take 31% of M7, the only signal layer
-# over the tiles, where routing uses under a tenth of it.
+# and at 5.4 um the spine's top rows dropped 2.2%. At 2.7 um the stacks share the current, and the straps take a
+# fifth of M7, the only signal layer over the tiles. An iterate macro draws about 8 mW through the two or three M7
+# straps of each net that cross it, so M8, which carries no signal, has a strap of each net every 5.4 um, and the
+# current of such a macro runs at most 2.7 um along M7. With M8 every 10.8 um the drop at these macros was 3.3%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.416 -spacing 0.934 -pitch 2.7 -offset 0.675
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 1.062 -pitch 2.7 -offset 0.675
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
