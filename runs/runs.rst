@@ -107,3 +107,12 @@ estimates and ideal clocks. Area is standard-cell area.
      - not read
      - 88,896 V6 markers
      - 4,315
+   * - `r11 <r11_top_signoff_clean.rst>`_
+     - farsund_det
+     - whole sign-off, all design checks pass
+     - 0 (worst +3.0)
+     - 0
+     - +10.9
+     - 55 tracks
+     - 0 judged markers
+     - 4,256

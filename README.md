@@ -22,31 +22,33 @@ Figures are sign-off's unless marked; runs are recorded under `runs/`.
 | target | specification | result | run, commit |
 |---|---|---|---|
 | core clock, tile, SS | 889 ps | +36.0 ps setup slack, routed | r07, f736386 |
-| core clock, top, SS | 889 ps | +2.1 ps setup slack, routed | r10, e3b53fd |
-| hold at FF | not negative | +9.28 ps tile, +9.9 ps top | r07, r10 |
+| core clock, top, SS | 889 ps | +3.0 ps setup slack, routed | r11, c9d4336 |
+| hold at FF | not negative | +9.28 ps tile, +10.9 ps top | r07, r11 |
 | flat timing of both levels (own check) | not negative | +5.5 ps setup, +7.6 ps hold | r10, e3b53fd |
 | throughput | at most 24 cycles a vector | 24.000 (workload run) | r10, e3b53fd |
 | tile cells | about 25,000 | 16,320 at synthesis, 19,200 routed | r01, r07 |
 | top's own cells | about 12,000 (at most 24,000) | 15,176 at synthesis | r10 |
 | tile outline | 1:1 to 1:1.4 at 58% | 58.212 x 69.120 um, 1:1.19, 58.0% | r02 |
 | die | two rows of eight tiles, channels at most 12 um | 571.428 x 212.760 um, 11.772 um channels | r10 |
-| SLVT share | at most 25% of cells | 2.1% tile, 5.7% top | r07, r08 |
+| SLVT share | at most 25% of cells | 2.1% tile, 5.9% top | r07, r11 |
 | scan chains | at most 500 flops, one clock | 5 x 398 a tile, 16 of 370 to 390 at the top; shift simulation passes | r02, r10 |
 | slice registers | within 2 um of their sites | 1,979 of 1,979, farthest 1.242 um | r07 |
-| static IR drop | 3% a rail: top 2%, tile 1% | 1.82% top, 0.16% tile | r09, r07 |
-| DRC, tile and top | no class beyond a stock block's | tile clean; top 88,896 markers of V6.S.1-2-3 | r07, r10 |
+| static IR drop | 3% a rail: top 2%, tile 1% | 1.91% top, 0.16% tile | r11, r07 |
+| DRC, tile and top | no class beyond a stock block's | both clean in the judged rules | r07, r11 |
 
 All timing and drop figures rest on SRAM views that are typical only, timed
 with a 10% derate, so they are estimates.
 
 ## Status
 
-The tile `det_tile` is signed off (SIGNOFF PASS, run r07). The top level
-`farsund_det` is not signed off: its whole run passed every check but drc,
-which finds V6 spacing markers on the core grid's stacked vias in the spine,
-and record, which waits for a passing run (run r10). Both are listed with
-their figures in `signoff/pending`. The project's own checks all pass. The
-RTL is frozen, with the outlines above.
+The tile `det_tile` passed its whole sign-off (SIGNOFF PASS, run r07). The
+top level `farsund_det` passed every check of its whole sign-off in run r11;
+that run's verdict read FAIL only because two rows of the pending list
+(the V6 spacing and the record) no longer had anything failing under them,
+and those rows and the list are now removed. A whole run of the top on the
+committed tree has not been repeated since, so the top is not yet shown
+signed off by a SIGNOFF PASS line. The project's own checks were last run on
+the layout of r10 and all passed. The RTL is frozen, with the outlines above.
 
 Closed: the specification and interface, the reference model and its
 vectors, the RTL of both levels, the testbench (ten runs, coverage 99.7% of
@@ -54,9 +56,10 @@ lines and 98.5% of branches, mutants 28 of 30 and 16 of 20), the constraints
 by mode, both levels through routing and GDS, the hand-off views, the
 project's own checks.
 
-Open: the top's grid via pitch, which needs the top placed and routed again
-from the grid stage, then its recorded sign-off. Six surviving mutants are
-argued unobservable in `doc/verification.rst`, not killed.
+Open: a whole sign-off run of the top on the committed tree, to show SIGNOFF
+PASS, and the own checks on that layout. Six surviving mutants are argued
+unobservable in `doc/verification.rst`, not killed. Setup margins are thin at
+the top (+3 ps), on the sym_ready port and the iterate write buses.
 
 ## Layout of the repository
 
