@@ -28,3 +28,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline fixed at RTL freeze: 58.212 x 69.120 um, 1:1.19, 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4023.5
+max = 4023.7

@@ -88,3 +88,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_vector"
 max = 24.0
+
+# outline fixed at RTL freeze: 571.428 x 212.760 um, two rows of eight tiles, channels 11.772 um
+[[goal]]
+figure = "die_area_um2"
+min = 121576.0
+max = 121578.0
