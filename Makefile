@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 LEVELS := det_tile farsund_det
 
 .DEFAULT_GOAL := all
-.PHONY: all model model-check check-tools ci ci-signoff ci-early ci-floorplan signoff handoff clean
+.PHONY: all model model-test check-tools ci ci-signoff ci-early ci-floorplan signoff handoff clean
 
 all: det_tile farsund_det
 
@@ -18,7 +18,7 @@ all: det_tile farsund_det
 model:
 	$(PYTHON) model/gen_cases.py
 
-model-check:
+model-test:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
 
@@ -30,7 +30,7 @@ check-tools:
 
 # continuous integration: sources, bench and mutants, the tile through global placement with its
 # equivalence proof, the early checks of both levels, and the floorplan and scan targets
-ci: check-tools model-check ci-signoff det_tile-gplace det_tile-equiv-gplace ci-early ci-floorplan
+ci: check-tools model-test ci-signoff det_tile-gplace det_tile-equiv-gplace ci-early ci-floorplan
 	@echo "CI PASS"
 
 ci-signoff:
@@ -58,9 +58,11 @@ floorplan-check-%: %-gplace
 	grep -v '^\[' build/checks/floorplan_$*.log
 
 # full sign-off of both levels, tile first, then the project's own checks
+# SIGNOFF_FLAGS="--release --record" for a release run that records its figures
+SIGNOFF_FLAGS ?=
 signoff: all
-	$(SIGNOFF) run signoff/det_tile.toml
-	$(SIGNOFF) run signoff/farsund_det.toml
+	$(SIGNOFF) run signoff/det_tile.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/farsund_det.toml $(SIGNOFF_FLAGS)
 	$(MAKE) -k checks
 
 # views of the routed top for chip integration, one corner a session
@@ -84,6 +86,14 @@ handoff: all $(TOP_VIEW_FILES)
 clean:
 	rm -rf build/det_tile build/farsund_det build/signoff build/checks build/handoff
 
-# the README's picture: the routed top, reduced to 32 colours
-doc/images/farsund_det_routed.png: $(TOP_DIR)/final/$(TOP_NAME).png
-	convert $< -colors 32 $@
+# the documents' pictures, reduced to 32 colours
+# -strip leaves out the times that convert writes, so that a picture of an unchanged layout commits unchanged.
+$(TOP_DIR)/stamps/doc_picture: $(TOP_DIR)/picture/$(TOP_NAME).png Makefile FORCE
+	$(content_stamp)
+doc/images/farsund_det_routed.png: $(TOP_DIR)/stamps/doc_picture
+	convert $(TOP_DIR)/picture/$(TOP_NAME).png -colors 32 -strip $@
+
+$(TILE_DIR)/stamps/doc_picture: $(TILE_DIR)/picture/$(TILE)_slices.png Makefile FORCE
+	$(content_stamp)
+doc/images/det_tile_slices.png: $(TILE_DIR)/stamps/doc_picture
+	convert $(TILE_DIR)/picture/$(TILE)_slices.png -colors 32 -strip $@

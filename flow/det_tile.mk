@@ -143,15 +143,23 @@ $(TILE_DIR)/final/$(TILE).def $(TILE_DIR)/final/$(TILE).v $(TILE_DIR)/final/$(TI
 
 # layout merged with the cells' GDS
 $(TILE)-gds: $(TILE_DIR)/final/$(TILE).gds
-$(TILE_DIR)/final/$(TILE).gds: $(TILE_DIR)/final/$(TILE).def flow/common/gds.py flow/common/kit.mk
-	DEF_IN=$< GDS_OUT=$@ $(GDS_MERGE_RUN) flow/common/gds.py > $(TILE_DIR)/final/gds.log 2>&1 \
+$(TILE_DIR)/stamps/gds: $(TILE_DIR)/final/$(TILE).def flow/common/gds.py flow/common/kit.mk FORCE
+	$(content_stamp)
+$(TILE_DIR)/final/$(TILE).gds: $(TILE_DIR)/stamps/gds
+	DEF_IN=$(TILE_DIR)/final/$(TILE).def GDS_OUT=$@ $(GDS_MERGE_RUN) flow/common/gds.py > $(TILE_DIR)/final/gds.log 2>&1 \
 	    || { tail -20 $(TILE_DIR)/final/gds.log; false; }
 	tail -3 $(TILE_DIR)/final/gds.log
 
-# picture of the routed tile
-$(TILE)-picture: $(TILE_DIR)/final/$(TILE).png
-$(TILE_DIR)/final/$(TILE).png: $(TILE_DIR)/final/$(TILE).def flow/common/picture.tcl
-	DEF_IN=$< PICTURE=$@ PICTURE_RESOLUTION=0.05 $(VIEWER_RUN) flow/common/picture.tcl > $(TILE_DIR)/final/picture.log
+# picture of the routed tile, its slice registers in the colours of their bands
+$(TILE)-picture: $(TILE_DIR)/picture/$(TILE)_slices.png
+$(TILE_DIR)/stamps/picture: $(TILE_DIR)/final/$(TILE).def $(TILE_DIR)/slice/sites.txt $(TILE_DIR)/floorplan/bands.txt \
+                            flow/$(TILE)/slice_picture.tcl flow/common/kit.mk tools/tools.mk flow/$(TILE).mk FORCE
+	$(content_stamp)
+$(TILE_DIR)/picture/$(TILE)_slices.png: $(TILE_DIR)/stamps/picture
+	mkdir -p $(TILE_DIR)/picture
+	DEF_IN=$(TILE_DIR)/final/$(TILE).def SITES_FILE=$(TILE_DIR)/slice/sites.txt BANDS_FILE=$(TILE_DIR)/floorplan/bands.txt \
+	    PICTURE=$@ PICTURE_WIDTH=560 $(VIEWER_RUN) flow/$(TILE)/slice_picture.tcl > $(TILE_DIR)/picture/picture.log 2>&1 \
+	    || { tail -20 $(TILE_DIR)/picture/picture.log; false; }
 
 # abstract and timing views of the routed tile for the top, one corner a session
 tile_view_env = SPEF=$(TILE_DIR)/final/$(TILE).spef CLOCK_TREE_BUILT=1

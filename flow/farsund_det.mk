@@ -148,13 +148,20 @@ $(TOP_DIR)/final/$(TOP_NAME).def $(TOP_DIR)/final/$(TOP_NAME).v: $(TOP_DIR)/fina
 
 # layout merged with the tiles' and the cells' GDS; the SRAMs have no layout and stay empty
 $(TOP_NAME)-gds: $(TOP_DIR)/final/$(TOP_NAME).gds
-$(TOP_DIR)/final/$(TOP_NAME).gds: $(TOP_DIR)/final/$(TOP_NAME).def $(TOP_TILE_GDS) flow/common/gds.py flow/common/kit.mk
-	DEF_IN=$< GDS_OUT=$@ EXTRA_LEFS="$(TOP_LEFS)" EXTRA_GDS=$(TOP_TILE_GDS) GDS_ALLOW_EMPTY='fake.*' \
+$(TOP_DIR)/stamps/gds: $(TOP_DIR)/final/$(TOP_NAME).def $(TOP_TILE_GDS) flow/common/gds.py flow/common/kit.mk FORCE
+	$(content_stamp)
+$(TOP_DIR)/final/$(TOP_NAME).gds: $(TOP_DIR)/stamps/gds
+	DEF_IN=$(TOP_DIR)/final/$(TOP_NAME).def GDS_OUT=$@ EXTRA_LEFS="$(TOP_LEFS)" EXTRA_GDS=$(TOP_TILE_GDS) GDS_ALLOW_EMPTY='fake.*' \
 	    $(GDS_MERGE_RUN) flow/common/gds.py > $(TOP_DIR)/final/gds.log 2>&1 || { tail -20 $(TOP_DIR)/final/gds.log; false; }
 	tail -3 $(TOP_DIR)/final/gds.log
 
-# picture of the routed top
-$(TOP_NAME)-picture: $(TOP_DIR)/final/$(TOP_NAME).png
-$(TOP_DIR)/final/$(TOP_NAME).png: $(TOP_DIR)/final/$(TOP_NAME).def flow/common/picture.tcl flow/$(TOP_NAME).mk
-	DEF_IN=$< PICTURE=$@ PICTURE_WIDTH=800 EXTRA_LEFS="$(TOP_LEFS)" $(VIEWER_RUN) flow/common/picture.tcl \
-	    > $(TOP_DIR)/final/picture.log
+# picture of the routed top, the supply left out and the macros outlined and named
+$(TOP_NAME)-picture: $(TOP_DIR)/picture/$(TOP_NAME).png
+$(TOP_DIR)/stamps/picture: $(TOP_DIR)/final/$(TOP_NAME).def $(TOP_LEFS) flow/common/picture.tcl flow/common/kit.mk \
+                           tools/tools.mk flow/$(TOP_NAME).mk FORCE
+	$(content_stamp)
+$(TOP_DIR)/picture/$(TOP_NAME).png: $(TOP_DIR)/stamps/picture
+	mkdir -p $(TOP_DIR)/picture
+	DEF_IN=$(TOP_DIR)/final/$(TOP_NAME).def PICTURE=$@ PICTURE_WIDTH=800 EXTRA_LEFS="$(TOP_LEFS)" \
+	    $(VIEWER_RUN) flow/common/picture.tcl > $(TOP_DIR)/picture/picture.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/picture/picture.log; false; }
