@@ -1,10 +1,6 @@
 Farsund-DET specification
 =========================
 
-The RTL is frozen as of the first full layout pass of both levels. The
-outlines are fixed: the tile is 58.212 x 69.120 um and the die is 571.428 x
-212.760 um. Later changes to either go through an ECO.
-
 Farsund-DET detects one 16-layer uplink vector per subcarrier for a 64-antenna
 radio unit. For each subcarrier it solves the regularized Gram system A x = y
 with three Chebyshev-accelerated Jacobi iterations, on ASAP7 at 1.125 GHz
@@ -239,6 +235,14 @@ Signals are routed on M2 to M5 above the cells' own M1. The grid has M1 and
 M2 rails, M5 and M6 straps, and supply pins on M6, which the top joins from
 above.
 
+.. figure:: images/det_tile_slices.png
+   :width: 60%
+
+   The routed tile with the south edge at the bottom. The slice registers
+   of each band are drawn in its colour over the dimmed cells and wires up
+   to M3; the bands are named on the east side. Drawn by ``make
+   doc/images/det_tile_slices.png`` from the tile of run r12.
+
 Top floorplan
 -------------
 
@@ -266,11 +270,21 @@ channels between tiles (11.772 um) carry each tile's operand bus from the spine 
 edge and its results back.
 
 The Gram and MF ports enter on the west edge at the spine, and the symbol
-port leaves on the east edge. The ring, scan, clock and reset pins are on the
-south edge, in the channels; the clocks and resets are in the middle
-channel. The top routes signals on M2 to M7, and over the tiles on M7 only,
-since the tile's view blocks M1 to M6. M8 and M9 carry the supply mesh, fed
-at bumps 50 um apart on M9.
+port leaves on the east edge, both on M4 and centred on the spine. The scan,
+ring, clock and reset pins are on the south edge on M5, in the channels. Each
+channel carries the scan ports of the two tiles beside it. The ring node, the
+sequencer and the clock roots share the middle of the spine, so the ring
+ports, ``scan_en``, the clocks and the resets come up the middle channel,
+with the clocks and resets at its centre. The top's own sixteen chains enter
+and leave in the next channel east.
+
+The top routes signals on M2 to M7, and over the tiles on M7 only, since the
+tile's view blocks M1 to M6. The supply grid has M1 and M2 rails in the
+spine, M7 straps of 0.288 um at a 2.7 um pitch, M8 straps of 1.6 um every
+5.4 um and M9 straps of 1.6 um every 10.8 um. The tiles' M6 pins and the
+SRAMs' own M5 and M6 straps join M7 by vias at a cut pitch of 0.34 by
+0.08 um. The mesh is fed at bumps 50 um apart on each rail, with the VDD and
+VSS bumps offset by 25 um.
 
 Clocks, scan and power
 ----------------------
@@ -303,3 +317,11 @@ its wire crosses a channel of up to 200 um, so each side of the edge gets
 40% of the period (356 ps) as its outside delay, and the remaining 20% is
 left to skew between the two clock trees. The earliest arrival at a tile
 input is taken as 15 ps.
+
+State of the design
+-------------------
+
+The RTL is frozen as of the first full layout pass of both levels. The
+outlines are fixed: the tile is 58.212 x 69.120 um and the die is 571.428 x
+212.760 um, and both are held as goals on the die area in each level's
+limits. Later changes to either go through an ECO.
