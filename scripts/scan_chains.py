@@ -6,7 +6,7 @@ from collections import defaultdict
 # output pins of the kit's cells; every other pin of a cell is read as an input
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(L|SL|R)$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(L|SL|R)$")
+INVERTER = re.compile(r"^(CK)?INV\w*_ASAP7_75t_(L|SL|R)$")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(L|SL|R)$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+(?::\d+)?\])?|\[\d+:\d+\]|\d+'[bhd][0-9a-fA-FxXzZ_]+|[(){},;.=]|(\S)")
 
