@@ -116,3 +116,12 @@ estimates and ideal clocks. Area is standard-cell area.
      - 55 tracks
      - 0 judged markers
      - 4,256
+   * - `r12 <r12_clean_signoff.rst>`_
+     - both
+     - clean make signoff, SIGNOFF PASS at both levels
+     - 0 (tile +36.0, top +3.0)
+     - 0
+     - tile +9.28, top +10.9
+     - tile 548, top 50 tracks above the adjusted capacity
+     - 0 judged markers
+     - tile 2,410, top 4,256

@@ -96,3 +96,10 @@ CHECK_SLICE_REPORT = $(or $(firstword $(wildcard $(foreach stage,final route cts
 check-slice:
 	python3 scripts/slice_distance.py --report $(CHECK_SLICE_REPORT) --def $(CHECK_TILE_DEF) \
 	    --sites build/det_tile/slice/sites.txt
+
+# repeater counts of the routed top, a report and no check
+.PHONY: report-repeaters
+report-repeaters: $(TOP_DIR)/final/$(TOP_NAME).odb
+	mkdir -p $(CHECK_DIR)
+	DESIGN_IN=$< $(PNR_RUN) -log $(CHECK_DIR)/repeaters.log scripts/repeaters.tcl > /dev/null
+	grep -v '^\[' $(CHECK_DIR)/repeaters.log | grep -v '^generated-by\|^read '
