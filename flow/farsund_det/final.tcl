@@ -4,8 +4,7 @@ set block [ord::get_db_block]
 
 write_db [file join $out_dir $::env(TOP).odb]
 write_def [file join $out_dir $::env(TOP).def]
-write_verilog -remove_cells [lmap cell $::env(KIT_FILL_CELLS) { get_lib_cells $cell }] \
-    [file join $out_dir $::env(TOP).v]
+write_verilog -remove_cells $::env(KIT_FILL_CELLS) [file join $out_dir $::env(TOP).v]
 
 # extracted wires
 source flow/farsund_det/extract.tcl
