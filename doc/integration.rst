@@ -1,76 +1,634 @@
 Integration notes
 =================
 
-Farsund-DET is delivered as a hardened block ``farsund_det`` that contains
-sixteen hardened ``det_tile`` instances. The baseband SoC carries four
-instances, two for each 100 MHz carrier. This page lists what the chip level
-must provide and what it receives.
+Farsund-DET is handed to chip integration as the routed block ``farsund_det``.
+It contains sixteen instances of the hardened tile ``det_tile`` (``u_tile_0``
+to ``u_tile_15``, one per layer), eight 64x256 Gram SRAMs
+(``fakeram7_64x256``), six 128x64 iterate register files
+(``fakeregfile_128x64``) and the top's own logic: the port stages, the
+broadcast pipeline, the sequencer and the ring node. What is seen at the ports
+and ring registers is specified in `Farsund-DET interface`, and the floorplan,
+clocking and budgets are derived in `Farsund-DET specification`.
 
-Views
------
+Every figure on this page names the run that made it. Run r12 rebuilt both
+levels from a clean checkout and signed them off (SIGNOFF PASS at both), and
+its layouts are equal to those of the tile's r07 and the top's r11. Figures
+that rest on the SRAM views are estimates (see Open caveats).
 
-=================== ============================================================
-view                contents
-=================== ============================================================
-GDS                 the routed top with the tile's GDS merged in
-LEF                 abstract of ``farsund_det``: outline, pins, obstructions
-                    up to M7, supply pins on M9
-Liberty             timing models at SS (0.63 V, 100 C) and FF
-netlist             Verilog of the top and of ``det_tile``
-SPEF                parasitics of the top and of the tile
-SDC                 one file for each mode, ``func`` and ``shift``
-slice report        the slice placement sites of each tile register and its
-                    distance from its site after detailed placement
-=================== ============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
 
-All views are rebuilt from the repository by ``make handoff``. Figures that
-rest on the SRAM models are estimates, because the SRAM macros have a
-typical view only and are timed with a 10% derate.
+   * - figure
+     - value
+     - run
+   * - die of ``farsund_det``
+     - 571.428 x 212.760 um, fixed at RTL freeze
+     - r12
+   * - tile outline
+     - 58.212 x 69.120 um
+     - r12
+   * - setup slack at SS
+     - +3.0 ps top, +36.0 ps tile
+     - r12
+   * - hold slack at FF
+     - +10.9 ps top, +9.28 ps tile
+     - r12
+   * - flat timing of both levels (own check)
+     - +3.5 ps setup, +9.7 ps hold
+     - r12
+   * - throughput on the workload
+     - one vector per 24 core cycles (46.9 M vectors per second)
+     - r12
+   * - cells
+     - 28,895 in the spine, 19,200 in each tile
+     - r12
+   * - power on the workload
+     - 140.4 mW (estimate)
+     - r12
+   * - static IR drop
+     - 1.91% top, 0.16% tile (estimate)
+     - r12
 
-Clocks and resets
------------------
+On the SoC
+----------
 
-``core_clk`` (889 ps) and ``ring_clk`` (10 ns) are independent. The block
-synchronizes both resets itself, so ``core_rst_n`` and ``ring_rst_n`` may
-be driven from any domain. Each must be held low for at least four cycles of
-its own clock (`Farsund-DET interface`, section Clocks and resets). The
-resets may be applied alone or together and in any order.
+The radio unit's baseband SoC carries four instances, two for each 100 MHz
+carrier. Each instance is a complete detector with its own Gram write port,
+matched-filter input, detected-symbol output and weight table, and the SoC
+wires these ports to the data path of its carrier. The four instances are
+joined only by the register ring.
 
-The SRAM macros have typical timing only. Their paths carry a 10% derate in
-every corner, and every timing figure that rests on them is an estimate.
+The ring is one daisy chain of the four ring nodes with the master at both
+ends (`Farsund-DET interface`, section Ring (south edge)). ``ring_strobe_out``
+and ``ring_data_out`` of one instance drive ``ring_strobe_in`` and
+``ring_data_in`` of the next, and those of the last instance return to the
+master. A node acts on a frame whose hop count reaches it as 0 and forwards
+byte 0 less one, so an instance is addressed by the number of nodes between
+it and the master, and every frame returns to the master with its hop count
+less four. The order of the instances on the ring is free. Software keeps the
+hop count of each instance with its carrier.
+
+================================ ========== ====================================
+place on the ring                hop count  byte 0 as it returns to the master
+================================ ========== ====================================
+first node after the master      0          0xFC
+second                           1          0xFD
+third                            2          0xFE
+fourth, last before the master   3          0xFF
+================================ ========== ====================================
+
+The ID register (0x22) reads 0x46 at every node, so reads of ID with hop
+counts 0 to 3 show that the ring is whole. Software writes the nine weights of
+a carrier into both of its instances and commits each one by CONTROL bit 0.
+STATUS reads 0x01 once the core of that instance has fetched the table, and
+the table takes effect for vectors admitted after the fetch
+(`Farsund-DET interface`, section Weight table).
+
+The master keeps strobe changes at least 8 ring_clk cycles apart, the bytes of
+a frame 8 to 12 cycles apart and at least 40 cycles between frames. A node
+passes a byte on 3 or 4 ring cycles after it arrives and can shorten the
+spacing by one cycle, so with four nodes every byte still stands for at least
+four cycles at the last node, and a byte returns to the master 12 to 16 ring
+cycles after it reached the first node. A ring with more nodes needs one more
+cycle of spacing at the master for each further node. The instances may run
+on different phases of the 100 MHz ring clock. A node samples its input byte
+at every ring_clk edge and uses it one cycle after the synchronized strobe
+shows the change, so the strobe and byte of one hop should be routed together.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 20 22
+
+   * - clock
+     - func
+     - shift
+     - uncertainty
+     - relation
+   * - ``core_clk``
+     - 889 ps (1.125 GHz)
+     - 10 ns (100 MHz)
+     - 27 ps setup, 8 ps hold
+     - asynchronous to ``ring_clk``
+   * - ``ring_clk``
+     - 10 ns (100 MHz)
+     - 10 ns (100 MHz)
+     - 27 ps setup, 8 ps hold
+     - asynchronous to ``core_clk``
+
+Both clocks enter at the middle of the south edge. The design uses only the
+rising edge, and the constraints take a 50% duty cycle. The block is closed
+with the uncertainty above on each clock, so jitter at the block's clock pins
+beyond it is not covered.
+
+``core_clk`` rises through the channel between tile columns 3 and 4 and runs
+both ways along the spine to a tap at each column pair, which also feeds the
+clock pins of the four tiles beside it. ``ring_clk`` has its own small tree
+at the ring node. At SS the mean latency of ``core_clk`` at the top's
+registers is 423.1 ps with 69.8 ps of skew, and the registers on port paths
+lie within 35.3 ps of their mean (r12). The tile's own tree adds 169.6 ps
+with 7.6 ps of skew (r12). The Liberty views carry these latencies.
+
+The only crossing between the clocks is the weight fetch, a four-phase
+handshake with two-flop synchronizers and a snapshot that is held stable while
+the core samples it (`Farsund-DET specification`, section Clocks and resets).
+
+Resets
+------
+
+Both reset pins are active low and asynchronous. Each passes a two-flop
+synchronizer and one more register in its own domain and then acts as a
+synchronous reset, so its clock must run while the pin is low. The logic of a
+domain is in reset from the third rising edge of its clock after the pin falls
+until the third rising edge after it rises. Every output leaves a register, so
+the outputs that a reset clears take their reset values one edge later, at the
+fourth rising edge after the pin falls.
+
+============== ======== ============================ ================================
+reset          domain   minimum time low             clears
+============== ======== ============================ ================================
+``core_rst_n`` core     4 core_clk cycles (3.6 ns)   sequencer, slots, bank states,
+                                                     pipelines, output queue, port
+                                                     state, the core's weight table
+``ring_rst_n`` ring     4 ring_clk cycles (40 ns)    the ring node: registers, frame
+                                                     state, outputs
+============== ======== ============================ ================================
+
+The minimum lengths cover the synchronizer and one edge in reset, and no
+shorter pulse is supported. The resets may be applied alone or together and
+in any order. Neither clears the SRAM contents.
+
+The core also watches the ``ring_rst_n`` pin through a synchronizer of its
+own (``u_ring_node.u_ring_pin_sync``). It starts no weight fetch, and drops
+one under way, while that pin is low and for 63 core cycles after it rises or
+after a core reset ends. The ring node applies or releases its reset within
+three ring cycles, so the core never takes an answer from a node that has not
+been reset.
+
+Start-up
+~~~~~~~~
+
+The normal start-up of an instance is:
+
+#. Run both clocks and hold both resets low for at least their minimum
+   lengths.
+#. Release the resets, in either order.
+#. Over the ring, write the nine weights of the carrier and commit them.
+#. Load a Gram bank, from address 0 to the beat that carries ``gram_last``.
+   ``gram_ready`` is high within 4 core cycles after the core leaves reset.
+#. Send matched-filter vectors once ``mf_ready`` is high, which follows the
+   core's fetch of the committed table.
+
+Results leave the symbol port in the order in which their vectors were
+admitted.
+
+Ports during and after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives each port under one reset alone. The figures of 74 and 108
+cycles come from the testbench's ``core_reset`` run and its checks
+(`Farsund-DET verification`, sections Checks in every run and Results).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - port
+     - core reset alone
+     - ring reset alone
+   * - ``gram_ready``
+     - Low in reset. High within 4 core cycles after the reset ends. The port
+       then discards every beat until one at address 0.
+     - Unchanged.
+   * - ``mf_ready``
+     - Low in reset, and after it until the core holds a valid table. The
+       fetch starts 63 cycles after the reset ends, so ``mf_ready`` stays low
+       for at least 74 cycles (108 in the ``core_reset`` run). If the node's
+       table is not valid, it stays low until the next commit. The port then
+       discards beats until one with ``mf_beat`` = 0.
+     - Unchanged while the core holds a table. A fetch under way is dropped
+       and the core keeps its table. If the core held none, ``mf_ready``
+       stays low until the next commit.
+   * - ``sym_valid``
+     - Low in reset, and after it until a new result is ready. Results not
+       yet transferred are lost.
+     - Unchanged.
+   * - ``sym_data``, ``sym_beat``, ``sym_tag``
+     - Not reset. They carry a result only while ``sym_valid`` is high.
+     - Unchanged.
+   * - ``ring_strobe_out``, ``ring_data_out``
+     - Unchanged. The node goes on forwarding.
+     - Low in reset. A strobe that was high falls when the reset takes
+       effect. After the reset, bytes are forwarded as before.
+   * - ``ring_strobe_in``, ``ring_data_in``
+     - Taken as before. Writes and commits are kept by the node and fetched
+       after the reset.
+     - Ignored in reset, so bytes that arrive then are lost. The next strobe
+       change after the reset starts a new frame.
+
+Transfers offered in the two cycles between ``core_rst_n`` falling and the
+core entering reset can be accepted and are then lost, so the SoC should stop
+offering transfers when it asserts the reset. Beat pairs accepted shortly
+before the pin falls may or may not reach the SRAM, and words that a load
+leaves unwritten keep their old contents. The first load after a core reset
+should therefore write every word that later vectors read.
+
+A ring reset alone clears the node's registers, so TABLE_VALID reads 0 until
+software writes and commits a table again. The core goes on detecting with
+its copy. Until the node is written again, a core reset leaves ``mf_ready``
+low until the next commit.
+
+Note that the fall of ``ring_strobe_out`` at a ring reset is a strobe change
+to the next node, which takes it as a byte of value 0x00. With the ring idle
+that byte starts a frame that no further byte completes. If the reset cuts a
+frame after its first two bytes, the byte of 0x00 can complete that frame as
+a write of 0x00 to a register of a node downstream. The master should
+therefore keep the ring idle from before a ring reset until 40 ring cycles
+after it ends, or write the downstream nodes again afterwards.
 
 Port timing
 -----------
 
-The block's budgets assume the chip-level registers below. Every output
-comes straight from a register and every input goes to a register, except
-``sym_ready``, which drives the load enables of the symbol output stage.
+The outside delays below are the share of each budget that the chip's
+register and wire take, counted from the mean arrival of the clock at the
+block's registers (the register nearest that mean is the reference), not from
+the clock pin. The chip's port registers must therefore see the clock at the
+time the block's registers see it. What is left inside carries the setup
+uncertainty of 27 ps and the 5% derates.
 
-=================== ============================================================
-interface           delay outside the block, of the 889 ps period
-=================== ============================================================
-Gram write          400 ps in and out
-matched filter      356 ps in and out
-detected symbol     578 ps in and out; the soft demapper sits across the uplink
-                    cluster
-ring                5 ns on ``ring_clk``
-=================== ============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 12 18 18
 
-Ring
-----
+   * - interface
+     - ports
+     - clock
+     - outside, max in and out
+     - left inside
+   * - Gram write
+     - ``gram_valid``, ``gram_data``, ``gram_addr``, ``gram_last`` in,
+       ``gram_ready`` out
+     - core_clk
+     - 400 ps (45%)
+     - 489 ps
+   * - matched filter
+     - ``mf_valid``, ``mf_data``, ``mf_beat``, ``mf_tag``, ``mf_block``,
+       ``mf_release`` in, ``mf_ready`` out
+     - core_clk
+     - 356 ps (40%)
+     - 533 ps
+   * - detected symbol
+     - ``sym_ready`` in, ``sym_valid``, ``sym_data``, ``sym_beat``,
+       ``sym_tag`` out
+     - core_clk
+     - 578 ps (65%)
+     - 311 ps
+   * - ring
+     - ``ring_strobe_in``, ``ring_data_in`` in, ``ring_strobe_out``,
+       ``ring_data_out`` out
+     - ring_clk
+     - 5 ns (50%)
+     - 5 ns
+   * - scan, functional mode
+     - ``scan_en``, ``scan_in``, ``scan_out`` of chains 0 to 94
+     - core_clk
+     - 177.8 ps (20%)
+     - 711.2 ps
+   * - scan, functional mode
+     - ``scan_in[95]``, ``scan_out[95]``
+     - ring_clk
+     - 2 ns (20%)
+     - 8 ns
+   * - every port, shift mode
+     - all but the clocks and resets, on the clock of their domain
+     - both
+     - 2 ns (20%)
+     - 8 ns
 
-The four instances are chained in any order on one ring, master first. The
-first instance downstream of the master is reached with hop count 0. The
-master must keep strobe changes at least 8 ring clock cycles apart and leave
-at least 40 cycles between frames (`Farsund-DET interface`, section Ring).
-Software writes the nine weights of a carrier into both of its instances
-and commits them in each. A new table takes effect for vectors admitted after
-its fetch completes.
+The minimum delays are 0 on every port in both modes. An input may therefore
+change right at the block's mean clock arrival, and an output changes no
+earlier than that, so the hold time and clock skew at the chip's receiving
+register are the chip's to cover. Every input is taken as driven by a
+``BUFx4_ASAP7_75t_L`` and every output as loaded by 10 fF, and every data
+port meets a buffer at its pin. The soft demapper sits across the uplink
+cluster, so the symbol port leaves only 35% of the period inside the block.
+
+Every input goes to a register and every output leaves one, with one
+exception. ``sym_ready`` drives, through a buffer tree, the load enables of
+the symbol output stage (the 80 registers of ``sym_valid``, ``sym_data``,
+``sym_beat`` and ``sym_tag``) and the flag that tells the output queue of a
+load. That stage stands at the east edge. Setup margins at the top are
+thinnest on this path, with a worst slack of +3.0 ps at SS (r12).
+
+The reset pins are asynchronous. Only the wire from each pin to the first
+stage of its synchronizer is bounded, to one period of its clock (889 ps and
+10 ns), and there is no hold check on it.
+
+Inside the block, every tile input goes to a register at its pin and every
+tile output leaves one. Each side of the tile edge gets 40% of the period
+(355.6 ps) as its outside delay, the remaining 20% is left to skew between
+the top's and the tile's clock trees, and the earliest arrival at a tile input
+is taken as 15 ps (`Farsund-DET specification`, section Port budgets). The
+tile's hand-off constraints carry these budgets.
+
+Pins and layers
+---------------
+
+The floorplan places the pins by the data flow: Gram and matched-filter data
+enter on the west edge, results leave on the east edge, both centred on the
+spine, and the scan, ring, clock and reset pins stand on the south edge in
+the channels (`Farsund-DET specification`, section Top floorplan). The
+positions below are pin centres in the routed layout of r12, from the die's
+lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 40 42
+
+   * - edge
+     - layer
+     - ports
+     - position
+   * - west
+     - M4
+     - ``gram_*`` (140 pins) and ``mf_*`` (85 pins)
+     - y = 84.780 to 127.788 um, at a pitch of 0.192 um
+   * - east
+     - M4
+     - ``sym_*`` (81 pins)
+     - y = 98.604 to 113.964 um, at a pitch of 0.192 um
+   * - south
+     - M5
+     - ``scan_in`` and ``scan_out`` of chains 0 to 79, in the channel west of
+       the column of the tile that holds the chain
+     - x = 4.332 to 496.956 um, at a pitch of 0.144 um
+   * - south
+     - M5
+     - ``ring_*``, ``core_clk``, ``core_rst_n``, ``ring_clk``,
+       ``ring_rst_n``, ``scan_en``, in the middle channel
+     - x = 284.076 to 287.244 um, ``core_clk`` at 285.372 um
+   * - south
+     - M5
+     - ``scan_in`` and ``scan_out`` of chains 80 to 95, in the next channel
+       east
+     - x = 354.828 to 359.292 um
+   * - top
+     - M9
+     - ``VDD`` and ``VSS``, straps of 1.6 um over the full height of the die,
+       53 of each
+     - ``VDD`` at x = 8.1 + 10.8 i um, ``VSS`` at x = 2.7 + 10.8 i um
+       (i = 0 to 52)
+
+The block routes its signals on M2 to M7, and over the tiles on M7 only. Its
+supply mesh covers the die on M8 and M9, so the chip routes no signal across
+the block. The tile's own pins are on M4 (operands west, results east), M5
+(control and scan, south) and M6 (supplies).
+
+Power
+-----
+
+The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.63 V in the
+SS corner. Sign-off's drop analysis assumes bumps 50 um apart on each rail,
+with the ``VDD`` and ``VSS`` bumps offset by 25 um. The 16 um pad of each bump
+lands on the M9 straps of its rail beneath it, each taken at three points
+6 um apart along the strap. The chip must feed the block's M9 straps at
+least as well as these bumps, because the drop figures below start from ideal
+supplies there.
+
+======== ======================== ======================== =====
+rail     bump x (um)              bump y (um)              count
+======== ======================== ======================== =====
+``VDD``  25 + 50 i (i = 0 to 10)  25 + 50 j (j = 0 to 3)   44
+``VSS``  50 + 50 i (i = 0 to 10)  25 + 50 j (j = 0 to 3)   44
+======== ======================== ======================== =====
+
+The static IR limit of 3% per rail is shared between the levels as 2% for
+the top and 1% inside a tile, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - level
+     - limit
+     - measured
+   * - ``farsund_det``
+     - 2%
+     - 1.87% on ``VDD``, 1.91% on ``VSS`` (r12)
+   * - ``det_tile``, with ideal supplies at its M6 pins
+     - 1%
+     - 0.16% (1.0 mV) (r12)
+   * - both, added by the own check
+     - 3%
+     - 2.07% (r12)
+
+Sign-off's power analysis runs in the functional mode at SS with the activity
+of the testbench's workload run, in which all four sequencer positions are
+busy and ``sym_ready`` is high. Each SRAM carries the specification's
+allowance on top of its Liberty power:
+
+========================= ====== ============ ===========
+macro                     count  assumed      in all
+========================= ====== ============ ===========
+``fakeram7_64x256``       8      5 mW each    40 mW
+``fakeregfile_128x64``    6      2 mW each    12 mW
+========================= ====== ============ ===========
+
+================================== ================================= =====
+figure                             value                             run
+================================== ================================= =====
+``farsund_det`` on the workload    140.4 mW (estimate)               r12
+``det_tile`` on its own workload   0.92 mW                           r12
+================================== ================================= =====
+
+The SRAM views carry no power of a real array, so every figure that includes
+them, and the drop that follows from them, is an estimate.
 
 Scan
 ----
 
-The block has 96 scan chains, each of at most 500 flops in one clock
-domain, between ``scan_in[95:0]`` and ``scan_out[95:0]`` on the south edge.
-Shift runs both clocks at 100 MHz with ``scan_en`` high. ``scan_en`` must be
-low in functional mode.
+Every register is a scan flop, and the block has 96 chains between
+``scan_in[95:0]`` and ``scan_out[95:0]`` on the south edge
+(`Farsund-DET interface`, section Scan). No chain mixes clock domains or ends
+on the first stage of a synchronizer. The chain lengths come from the flow's
+chain reports of the r12 layouts.
+
+================================ ============ ======================= =============
+chains                           clock        flops                   where
+================================ ============ ======================= =============
+5k to 5k + 3 (k = 0 to 15)       core_clk     398 each                tile k
+5k + 4 (k = 0 to 15)             core_clk     397 each                tile k
+80 to 93                         core_clk     390 each                top
+94                               core_clk     386                     top
+95                               ring_clk     370                     top
+================================ ============ ======================= =============
+
+Shift runs both clocks at 100 MHz with ``scan_en`` high. The longest chain
+holds 398 flops, so a load takes 398 shift cycles. Capture is timed by the
+functional mode. ``scan_en`` must be low in functional mode.
+
+``scan_en`` enters in the middle channel and meets a port buffer, and a
+buffer tree built by the flow's electrical repair drives the top's scan
+flops, the test enables of its clock gates and the ``scan_en`` pins of the
+sixteen tiles. Each tile buffers its pin again and drives its own tree. Both
+modes hold ``scan_en`` by case analysis (low in ``func``, high in
+``shift``), so its changes are not timed. It must settle before the first
+clock edge of a shift and of a capture, which it does when it is switched with
+the clocks stopped. The clock gates' test enables are on ``scan_en``, so every
+gate is open during shift.
+
+The kit's scan flops have only an inverted output (QN), so every flop inverts
+the data that passes it. A chain inverts where the number of its flops and
+inverters is odd. The project's scan shift check traces each chain through the
+routed netlists of both levels, takes that parity from the trace and expects
+the pattern at ``scan_out`` inverted where it is odd (`Project checks`,
+section Notes). The pattern generator must take the same parity from the
+routed netlist. The check passed on the layouts of r12 with 96 chains
+of 370 to 398 flops and 6,144 bits.
+
+Open caveats
+------------
+
+**SRAM figures are estimates.** The kit ships the SRAM macros with a typical
+Liberty view only. The same view serves the SS and FF corners, and the SRAM
+arcs carry a 10% derate in place of the 5% of the other cells. Their power is
+the Liberty's plus the allowance above. Every timing, power and drop figure
+that rests on them is therefore an estimate. The kit has no layout for these
+macros, so they stay empty cells in the GDS. A real macro of the same pins
+and outline must take their place, and the figures that rest on them must
+then be taken again.
+
+**Crosstalk is not analysed.** The router's repair on global routes sharpens
+the edges of nets into or over the hardened tiles against coupling from their
+neighbours. At the top it added about 22,500 buffers and left setup at
+-68 ps (r05), so it is turned off in the top's layout settings. No crosstalk
+delay or noise analysis is part of sign-off. Timing counts the coupling
+capacitance of the SPEF as load, but no delay change or glitch from switching
+neighbours.
+
+**Repeaters on the broadcast.** The repairs placed 11,339 repeaters at the
+top, 6,106 of them behind the 2,893 outputs of the broadcast registers, which
+drive x(i-1), the weights, y and x(i-2) to tiles in both rows (r12). A copy
+of those registers for each row of tiles would remove most of them. It is
+not done in the frozen design, because the slack holds.
+
+**Ring reset.** A ring reset can send one byte of 0x00 downstream, as the
+section Ports during and after a reset describes, and no test covers that
+case.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their final databases
+to ``build/handoff/farsund_det`` and ``build/handoff/det_tile``. Each folder
+also holds a ``README.rst`` that lists every file with its md5 sum and the
+database it came from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - view
+     - ``farsund_det``
+     - ``det_tile``
+   * - GDS
+     - the routed top with the tiles' and the cells' GDS merged in; the SRAM
+       macros are empty cells
+     - the routed tile with the cells' GDS merged in
+   * - LEF
+     - outline, signal pins, M1 to M7 closed over the whole die, M8 closed
+       where the block's own straps lie, ``VDD`` and ``VSS`` pins on the M9
+       straps
+     - outline, signal pins, M1 to M5 closed over the whole die, ``VDD`` and
+       ``VSS`` pins on the M6 straps
+   * - Liberty
+     - timing models at SS (0.63 V, 100 C) and FF, each written in a session
+       of its own
+     - the models with which the top was built and signed off
+   * - netlist
+     - routed Verilog, with the tiles and SRAMs as instances and the fill
+       cells left out
+     - routed Verilog, fill cells left out
+   * - SPEF
+     - one file, for the max-RC corner with SS and the min-RC corner with FF
+     - the same for the tile
+   * - SDC
+     - one file for each mode (``func``, ``shift``) and corner (SS, FF)
+     - the same for the tile
+   * - slice placement
+     - none
+     - the slice placement script and its report: the scripted site of each
+       slice register and its distance from that site after detailed
+       placement
+
+The ASAP7 kit has one set of RC rules, which serves both the max-RC and the
+min-RC corner, so one SPEF file serves both. It is extracted from the final
+DEF by OpenROAD with the kit's rules and its resistance for each cut, as
+sign-off extracts, and equals sign-off's parasitics file line for line. The
+layout flow's own extraction gave the tile 10.7% more wire capacitance.
+
+Each SDC file is the project's constraints with sign-off's helper resolved.
+Every port delay that the helper counts from the clock's arrival at a
+register near the mean of the tree is given as a number from the clock's
+ideal edge, the late arrival added to ``-max`` and the early one to ``-min``,
+and the register and its arrivals stand in a comment. The clocks are
+propagated, and the clocks, uncertainties, derates, case analysis and
+exceptions are those of the project's constraints, each exception with its
+reason. The numbers hold for the file's corner and for the SPEF beside it.
+The files still contain Tcl (``set``, ``for``), which every SDC reader of the
+OpenSTA family takes.
+
+The kit's clock gates time one falling clock arc under the condition
+``(ENA) + (!ENA * SE)``, which OpenSTA drops while ``scan_en`` is held high,
+so in the shift mode the clock stops at every gate and the registers behind
+it go untimed. Sign-off's timing leaves that condition out, and so do the
+run-time copies of the kit's sequential libraries with which the hand-off is
+resolved and read. Integration must do the same, or read the shift mode with
+the gates' test enable free.
+
+The tile's slice report shows every one of the 1,979 slice registers within
+2 um of its site, the farthest at 1.242 um (r12).
+
+Reading the hand-off
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads the two folders alone in fresh sessions of
+OpenSTA, as a chip's tools would: the top's netlist with its SPEF and the
+tile's Liberty for each of the sixteen instances, the SRAMs' Liberty of the
+kit and the hand-off SDC, at SS and FF in both modes. It then times the top's
+own Liberty against the same constraints, and the tile alone by its netlist
+and SPEF. It fails on a missing, empty or unreadable file, a cell without a
+model, a constraint that matches nothing, an endpoint left untimed or a
+loaded net without parasitics. ``make handoff-check-damaged`` runs it on
+three damaged copies of the folders (a tile Liberty taken away, a port
+renamed in the SDC, one net taken out of the SPEF), and each fails.
+``make handoff-compare`` sets its figures beside sign-off's.
+
+Worst slack in ps, on the layouts of r12, with sign-off's beside it:
+
+=========================== ========= ========= =========== ===========
+check                       hand-off  sign-off  top's model  difference
+=========================== ========= ========= =========== ===========
+top, func, SS setup         +3.04     +3.04     -1.38       model -4.42
+top, func, FF hold          +10.87    +10.87    +13.97      see below
+top, shift, SS setup        +7514.83  +7514.83  +7518.07    model +3.24
+top, shift, FF hold         +10.87    +10.87    +13.97      see below
+tile, func, SS setup        +35.96    +35.96    n/a         0
+tile, func, FF hold         +9.28     +9.28     n/a         0
+tile, shift, SS setup       +5695.44  +5695.44  n/a         0
+tile, shift, FF hold        +9.28     +9.28     n/a         0
+=========================== ========= ========= =========== ===========
+
+The netlist read from the hand-off agrees with sign-off within 0.01 ps on
+every figure. The top's model covers only the paths through its ports, so
+its hold figure is to be set beside the port paths of the netlist, whose
+worst hold is +14.73 ps at FF: the model reads them 0.76 ps worse. Its setup
+on ``sym_ready`` at SS reads 4.42 ps worse than the netlist, because the
+models are written on the layout flow's own extraction, which has about 5%
+more wire capacitance at the top. Both differences lie within 1% of the
+period (8.9 ps), and both are on the safe side. Written on sign-off's
+parasitics, the model read that path 5.9 ps better than the netlist, so the
+flow's extraction is kept for the models.

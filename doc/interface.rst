@@ -80,6 +80,14 @@ passing through is lost downstream. The core keeps its copy of the weights and
 goes on detecting. The table in the node is invalid until software writes it
 again and commits it.
 
+Note that the reset can also send one byte downstream. Where
+``ring_strobe_out`` was high, its fall on entering reset is a strobe change,
+which the next node takes as a byte of 0x00. If a write frame was cut after
+its second byte, that byte completes it, and the register it addresses in a
+node further down is written with 0x00. The ring must therefore be idle from
+before a ring reset until 40 ring cycles after it ends, or the nodes further
+down must be written again. No test covers this case.
+
 ``gram_ready`` and ``mf_ready`` are low in reset. Transfers offered in the
 two cycles between a reset pin falling and the logic entering reset can be
 accepted and are then lost with the rest of the state.
@@ -87,15 +95,15 @@ accepted and are then lost with the rest of the state.
 Gram write port (west edge)
 ---------------------------
 
-=============== ===== ======================================================
-port            dir   description
-=============== ===== ======================================================
-gram_valid      in    beat valid
-gram_ready      out   beat accepted when high together with gram_valid
-gram_data[127:0] in   two matrix rows of one column pair
-gram_addr[8:0]  in    {block[2:0], column pair[2:0], beat[2:0]}
-gram_last       in    the beat completes the bank being loaded
-=============== ===== ======================================================
+================ ===== ======================================================
+port             dir   description
+================ ===== ======================================================
+gram_valid       in    beat valid
+gram_ready       out   beat accepted when high together with gram_valid
+gram_data[127:0] in    two matrix rows of one column pair
+gram_addr[8:0]   in    {block[2:0], column pair[2:0], beat[2:0]}
+gram_last        in    the beat completes the bank being loaded
+================ ===== ======================================================
 
 A bank holds eight Gram blocks (a 16 x 16 matrix each) of eight words, one
 word per column pair. Beat b of word {block, pair} carries row 2b in bits

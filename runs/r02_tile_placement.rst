@@ -19,16 +19,16 @@ tree in the same cycle as the multiply. The second is the fanout of each pin
 register into four partial-product multipliers. Repair that keeps each cell's
 threshold first closed both, for 4.8% more area and 1,317 buffers:
 
-=========================== ============ ============
+=========================== ============= ============
 figure                      before repair after repair
-=========================== ============ ============
-worst setup slack at SS     -119.2 ps    +46.5 ps
-TNS                         -10,990 ps   0
-worst hold slack (ideal)    not read     +5.0 ps
-cells                       16,320       17,529
-SLVT share                  1.6%         1.7%
-utilization                 58.0%        61.6%
-=========================== ============ ============
+=========================== ============= ============
+worst setup slack at SS     -119.2 ps     +46.5 ps
+TNS                         -10,990 ps    0
+worst hold slack (ideal)    not read      +5.0 ps
+cells                       16,320        17,529
+SLVT share                  1.6%          1.7%
+utilization                 58.0%         61.6%
+=========================== ============= ============
 
 All 1,979 slice registers ended within 1.17 um of their sites, and the five
 chains hold 397 or 398 flops each. The placed netlist was proved equal to the

@@ -11,55 +11,81 @@ pipeline, the sequencer and a register-ring node.
 
 ![routed top level](doc/images/farsund_det_routed.png)
 
-The picture is the routed top level of run r10 (two rows of eight tiles, the
-SRAMs in the spine), drawn by `make farsund_det-picture` and reduced to 32
-colours by the rule for `doc/images/farsund_det_routed.png`.
+The routed top level of run r12: two rows of eight tiles (green) either side
+of the spine, with the Gram SRAMs (blue) in pairs under the tiles that read
+them and the iterate register files (orange) between the pairs. The supply
+is left out and the signal wiring dimmed. Drawn by `make
+doc/images/farsund_det_routed.png`.
 
 ## Targets and results
 
-Figures are sign-off's unless marked; runs are recorded under `runs/`.
+Every figure below comes from run r12, a `make signoff` of commit c5d31b1
+from a clean checkout (`runs/r12_clean_signoff.rst`), and is sign-off's
+unless marked as an own check.
 
-| target | specification | result | run, commit |
-|---|---|---|---|
-| core clock, tile, SS | 889 ps | +36.0 ps setup slack, routed | r07, f736386 |
-| core clock, top, SS | 889 ps | +3.0 ps setup slack, routed | r11, c9d4336 |
-| hold at FF | not negative | +9.28 ps tile, +10.9 ps top | r07, r11 |
-| flat timing of both levels (own check) | not negative | +5.5 ps setup, +7.6 ps hold | r10, e3b53fd |
-| throughput | at most 24 cycles a vector | 24.000 (workload run) | r10, e3b53fd |
-| tile cells | about 25,000 | 16,320 at synthesis, 19,200 routed | r01, r07 |
-| top's own cells | about 12,000 (at most 24,000) | 15,176 at synthesis | r10 |
-| tile outline | 1:1 to 1:1.4 at 58% | 58.212 x 69.120 um, 1:1.19, 58.0% | r02 |
-| die | two rows of eight tiles, channels at most 12 um | 571.428 x 212.760 um, 11.772 um channels | r10 |
-| SLVT share | at most 25% of cells | 2.1% tile, 5.9% top | r07, r11 |
-| scan chains | at most 500 flops, one clock | 5 x 398 a tile, 16 of 370 to 390 at the top; shift simulation passes | r02, r10 |
-| slice registers | within 2 um of their sites | 1,979 of 1,979, farthest 1.242 um | r07 |
-| static IR drop | 3% a rail: top 2%, tile 1% | 1.91% top, 0.16% tile | r11, r07 |
-| DRC, tile and top | no class beyond a stock block's | both clean in the judged rules | r07, r11 |
+| target | specification | result |
+|---|---|---|
+| core clock, tile, SS | 889 ps | +36.0 ps setup slack, routed |
+| core clock, top, SS | 889 ps | +3.0 ps setup slack, routed |
+| hold at FF | not negative | +9.28 ps tile, +10.9 ps top |
+| flat timing of both levels (own check) | not negative | +3.5 ps setup, +9.7 ps hold |
+| throughput | at most 24 cycles a vector | 24.000 (workload run) |
+| tile cells | about 25,000 | 16,320 at synthesis, 19,200 routed |
+| top's own cells | about 12,000 (at most 24,000) | 15,176 at synthesis, 28,895 routed |
+| tile outline | 1:1 to 1:1.4 at 58% | 58.212 x 69.120 um, 1:1.19 |
+| die | two rows of eight tiles, channels at most 12 um | 571.428 x 212.760 um, 11.772 um channels |
+| SLVT share (own check) | at most 25% of cells | 2.1% tile, 5.9% top |
+| scan chains (own check) | at most 500 flops, one clock | 4 x 398 and 397 a tile, 16 of 370 to 390 at the top; shift through all 96 passes |
+| slice registers (own check) | within 2 um of their sites | 1,979 of 1,979, farthest 1.242 um |
+| static IR drop | 3% a rail: top 2%, tile 1% | 1.91% top, 0.16% tile, 2.07% together (own check) |
+| power on the workload | none given | 140.4 mW at SS |
+| coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 99.7%, 98.5%, 28 of 30, 16 of 20 |
+| DRC, tile and top | no class beyond a stock block's | both clean in the judged rules |
 
-All timing and drop figures rest on SRAM views that are typical only, timed
-with a 10% derate, so they are estimates.
+All timing, power and drop figures rest on SRAM views that are typical
+only, timed with a 10% derate, so they are estimates.
 
 ## Status
 
-The tile `det_tile` passed its whole sign-off (SIGNOFF PASS, run r07). The
-top level `farsund_det` passed every check of its whole sign-off in run r11;
-that run's verdict read FAIL only because two rows of the pending list
-(the V6 spacing and the record) no longer had anything failing under them,
-and those rows and the list are now removed. A whole run of the top on the
-committed tree has not been repeated since, so the top is not yet shown
-signed off by a SIGNOFF PASS line. The project's own checks were last run on
-the layout of r10 and all passed. The RTL is frozen, with the outlines above.
+Both levels are signed off. Run r12 rebuilt them from a clean checkout of
+commit c5d31b1 and ended in `SIGNOFF PASS det_tile` and `SIGNOFF PASS
+farsund_det`, and every own check passed on its layouts. The layouts repeat
+byte for byte from the committed files. The RTL is frozen, with the outlines
+above held as goals in both levels' limits.
 
 Closed: the specification and interface, the reference model and its
-vectors, the RTL of both levels, the testbench (ten runs, coverage 99.7% of
-lines and 98.5% of branches, mutants 28 of 30 and 16 of 20), the constraints
-by mode, both levels through routing and GDS, the hand-off views, the
-project's own checks.
+vectors, the RTL of both levels, the testbench (ten runs), the constraints by
+mode, both levels through routing, GDS and the whole sign-off, the project's
+own checks, and the hand-off views with the check that reads them
+(`make handoff handoff-check`, described in `doc/integration.rst`).
 
-Open: a whole sign-off run of the top on the committed tree, to show SIGNOFF
-PASS, and the own checks on that layout. Six surviving mutants are argued
-unobservable in `doc/verification.rst`, not killed. Setup margins are thin at
-the top (+3 ps), on the sym_ready port and the iterate write buses.
+Open items and known weaknesses:
+
+- Crosstalk is not analysed. The router's crosstalk repair is turned off at
+  the top, because at global route it added about 22,500 buffers and left
+  setup at -68 ps (r05), and sign-off has no crosstalk delay or noise
+  analysis. The coupling capacitance counts only as load.
+- The top's setup margin is +3.0 ps, on the paths from `sym_ready` into the
+  symbol output's load enables, which carry three or four hold buffers each.
+  No flow-only change was found that widens it (r12). A register on
+  `sym_ready` at the pin would, at the cost of the RTL freeze.
+- The top places 11,339 repeaters, 6,106 of them behind the 2,893 broadcast
+  register outputs, which drive 12,184 loads in both rows of tiles (r12,
+  `make report-repeaters`). A register copy for each row of tiles in the
+  broadcast pipeline is the next step for repeater count, and for margin on
+  the broadcast paths, whose worst reads +119.7 ps in the flow's view.
+- The SRAM figures are estimates, and the SRAMs are empty cells in the GDS.
+- A ring reset can send one byte of 0x00 downstream and so complete a frame
+  that it cut (`doc/interface.rst`, section on resets). The integration
+  notes give the rule that avoids it. No test covers it.
+- Six surviving mutants are argued unobservable in `doc/verification.rst`,
+  not killed.
+- The project's own equivalence proof of the tile pairs registers freely,
+  and sign-off's RTL check of the tile proves the next states of 1,156 of
+  its 1,989 registers and rests the other 833 on 64 random runs of 20,000
+  cycles (r12).
+- The rule that a weight fetch waits for the older table's vectors is not
+  exercised by the testbench.
 
 ## Layout of the repository
 
@@ -80,9 +106,10 @@ the top (+3 ps), on the sym_ready port and the iterate write buses.
 ## Tools
 
 The project needs the sign-off command `signoff` (the project's sign-off;
-only SIGNOFF PASS is signed off), Verilator, OpenROAD, KLayout and Python 3
-with NumPy, and the synthesis, layout, simulation and equivalence tools named
-in `tools/README.rst` with their versions and the steps they run.
+only SIGNOFF PASS is signed off), Verilator, OpenROAD with its timer `sta`,
+KLayout, ImageMagick and Python 3 with NumPy, and the synthesis, layout,
+simulation and equivalence tools named in `tools/README.rst` with their
+versions and the steps they run.
 
 ## Use
 
@@ -90,8 +117,11 @@ in `tools/README.rst` with their versions and the steps they run.
     make det_tile    # the tile to GDS, its views and its equivalence proof
     make farsund_det # the top level to GDS
     make signoff     # both levels to GDS, the whole sign-off, then the own checks
+    make signoff SIGNOFF_FLAGS=--release   # the same with the release bars
     make handoff     # the views for chip integration, in build/handoff
+    make handoff-check handoff-compare     # read them alone, and compare with sign-off
     make checks      # the project's own checks
     make model       # regenerate the vectors in tests/cases
+    make model-test  # the reference model's self-test
 
 `build/` holds every result; it can be a link to a cache folder.
