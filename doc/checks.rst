@@ -22,15 +22,15 @@ any other layout. Each check runs on at most 4 threads.
 Checks
 ------
 
-The results below were taken on the routed tile and the routed top of runs
-r07 and r10 (commit e3b53fd), with the parasitics that each level's flow
-extracted and sign-off's figures for the drop.
+The results below are those of run r12, a ``make signoff`` of commit c5d31b1
+from a clean checkout, on its routed tile and top, with the parasitics that
+each level's flow extracted and sign-off's figures for the drop.
 
 ============== ========================== ======================================== ========================================
 check          command                    pass rule                                last result
 ============== ========================== ======================================== ========================================
-flat timing    ``make check-flat-timing`` setup and hold slack not negative in     PASS: worst setup +5.5 ps, worst hold
-                                          ``func`` and ``shift`` at SS and FF,     +7.6 ps over both modes at SS and FF
+flat timing    ``make check-flat-timing`` setup and hold slack not negative in     PASS: worst setup +3.5 ps, worst hold
+                                          ``func`` and ``shift`` at SS and FF,     +9.7 ps over both modes at SS and FF
                                           every loaded net annotated
 scan shift     ``make check-scan-shift``  every bit of a random pattern arrives at PASS: 96 chains of 370 to 398 flops,
                                           each of the 96 ``scan_out`` ports after  6,144 bits
@@ -46,10 +46,10 @@ four-state     ``make check-four-state``  after both resets at their minimum    
 clock report   ``make check-clocks``      utilization and the latency of every     PASS: both levels and 6 clock latencies
                                           clock at SS and FF are reported for both at SS and FF reported
                                           levels
-threshold mix  ``make check-vt``          SLVT at most 25% of the cells of each    PASS: largest share 6.27%
+threshold mix  ``make check-vt``          SLVT at most 25% of the cells of each    PASS: largest share 5.87%
                                           level and of the whole
-static drop    ``make check-ir``          tile at most 1%, top at most 2%,         PASS: tile 0.16%, top 1.82%, together
-                                          together at most 3% of 630 mV            1.98% (sign-off's figures)
+static drop    ``make check-ir``          tile at most 1%, top at most 2%,         PASS: tile 0.16%, top 1.91%, together
+                                          together at most 3% of 630 mV            2.07% (sign-off's figures)
 loop bound     ``make check-loop``        the workload run passes with the loop    PASS: 64 subcarriers, 1,536 iterate
                                           assertions on, none fires, and each was  writes, no assertion fired, 24.000
                                           exercised                                cycles a vector
@@ -75,7 +75,8 @@ extraction rules, so one SPEF serves both corners.
 and inverters. Every scan flop inverts, because the kit's scan flops have only
 QN, so a chain inverts where its flops and inverters add up to an odd number.
 The trace fails on a chain that forks, loops, ends at another port or passes
-through any other cell. The netlists run in the simulator with run-time copies
+through any other cell. Clock inverters (``CKINVDC``) count as inverters,
+since the repairs at the top put one behind the last flop of chain 82. The netlists run in the simulator with run-time copies
 of the kit's cell models under the LVT and SLVT names. Verilator was not used
 for netlists, because with these models a three-flop shift register passed its
 input straight to its output.
