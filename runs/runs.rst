@@ -125,3 +125,12 @@ estimates and ideal clocks. Area is standard-cell area.
      - tile 548, top 50 tracks above the adjusted capacity
      - 0 judged markers
      - tile 2,410, top 4,256
+   * - `r13 <r13_release.rst>`_
+     - both
+     - release run and hand-off, SIGNOFF PASS at both levels
+     - 0 (tile +36.0, top +3.0)
+     - 0
+     - tile +9.28, top +10.9
+     - as r12
+     - 0 judged markers
+     - tile 2,410, top 4,256
