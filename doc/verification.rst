@@ -29,8 +29,6 @@ file                        contents
 ``tb/ring_chain_tb.sv``     the second testbench, two instances on one ring
 ``tb/farsund_det_tb.f``,    file lists for the two testbenches, design files
 ``tb/ring_chain_tb.f``      first
-``tb/pending``              runs that fail on the current RTL, with the
-                            figure (empty at present)
 =========================== ==================================================
 
 ``core_clk`` takes its period from ``+period_ns`` (0.889 ns when it is not
