@@ -24,7 +24,7 @@ model-test:
 
 # every tool that the build and the checks call
 check-tools:
-	@for tool in $(TOOL_VERSIONS) $(VIEWER) $(GDS_MERGE) $(SIGNOFF) verilator; do \
+	@for tool in $(TOOL_VERSIONS) $(VIEWER) $(GDS_MERGE) $(SIGNOFF) $(STA) verilator convert; do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
