@@ -68,7 +68,8 @@
       "+test=resets",
       "+test=ring",
       "+test=saturation",
-      "+test=fetch_guard"
+      "+test=fetch_guard",
+      "+test=table_wait"
     ]
   },
   "spec": "doc/spec.rst",

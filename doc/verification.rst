@@ -32,7 +32,8 @@ file                        contents
 =========================== ==================================================
 
 ``core_clk`` takes its period from ``+period_ns`` (0.889 ns when it is not
-given). ``ring_clk`` runs at 10 ns with its first edge at 3.217 ns, so its
+given), and the ``table_wait`` run slows it after start-up (see below).
+``ring_clk`` runs at 10 ns with its first edge at 3.217 ns, so its
 edges move against the core clock's from cycle to cycle. The bench changes
 every core input and samples every core output at the falling edge of
 ``core_clk``, and does the same on the ring at the falling edge of
@@ -45,7 +46,8 @@ A run is chosen with ``+test=NAME``. ``+seed=N`` changes the random
 ``sym_ready`` pattern, the idle cycles and the ring byte spacing.
 ``+cases=DIR`` reads the case files from another folder. The ``resets`` run
 also takes ``+sweep_step=N`` and ``+sweep_end=N`` (1 and 140 core cycles when
-not given).
+not given), and the ``table_wait`` run takes ``+wait_period_ns=N`` (19.7 ns
+when not given).
 
 The runs start from an unknown state in the simulator, which has four states,
 and from zero in Verilator. From a random two-state start the RTL's own
@@ -98,7 +100,10 @@ accepted:
   closes on it. At the end of a core reset the range becomes the node's
   registers at that time, or no table when TABLE_VALID is 0. A vector is
   compared with every table of its range, and the table that matches must
-  never be older than the one used by the vector before it.
+  never be older than the one used by the vector before it. A result that
+  matches none of them is compared with the tables committed after its
+  admission and with every splice of two tables (the early iterations of one
+  and the rest of a newer one), and the error names the one that it matches.
 * **Ring reset.** Once the core has seen the ring reset pin low it completes
   no fetch. A vector admitted six or more core cycles after the pin fell
   therefore fixes the table, and every later vector must use the same one
@@ -241,6 +246,14 @@ run             what it does                                                    
                 from a fetch that it completed before it saw the ring pin
                 low, and after the ring reset none until a commit, which is
                 then written and checked with two vectors
+``table_wait``  start-up with table A (set ``workload``'s), then the weights
+                of table B (set ``second``'s) written, ``core_clk`` slowed to
+                19.7 ns and 48 vectors at the full input rate; B committed
+                once every slot is full, then one weight write and a commit
+                make table C (B with bit 14 of wa of iteration 3 set) while
+                the vectors of A are still being computed; STATUS read until
+                it shows C fetched; every vector must use A, B or C in that
+                order, and C only after the last vector of A (see below)
 =============== =============================================================== ==========
 
 In the ``ring_reset`` sweep the core must keep its old table when the ring
@@ -250,6 +263,28 @@ the request and the acknowledge then each pass a two-flop synchronizer, so no
 fetch can complete before the core has seen the pin low. At the later offsets
 either outcome is allowed, subject to the ring reset rules above, and the run
 prints the count of each.
+
+The ``table_wait`` run tests the rule that the core keeps two tables and that
+a new fetch waits until no vector admitted under the older one is still being
+computed. At 889 ps the rule cannot be seen at the ports. A commit that
+changes the table needs a weight write after the fetch of the table before
+it, so it comes at least 56 ring cycles (630 core cycles) after that fetch,
+and no vector is still being computed 424 cycles after its admission (15
+vectors ahead of it at 24 cycles, then 64 cycles to its third visit). The run
+therefore slows ``core_clk`` to 19.7 ns after start-up, where the 56 ring
+cycles take about 28 core cycles.
+
+The bench bounds from below the time for which a vector of A is still being
+computed. Each of the four positions starts at most one vector every 96
+cycles and begins its third visit 64 cycles after its first, so vector n of a
+stream that starts at cycle s on an idle core cannot begin its third visit
+before s + 64 + 96 (ceil(n / 4) - 1). Up to that cycle for the last vector
+admitted before B was committed, STATUS must read 0x03 (the fetch of C waits,
+so COMMIT_PENDING stays set). No vector admitted before that cycle for the
+last vector that used A may use C. The run fails when C was committed, or
+the first STATUS read reached the node, only after that cycle, or when one of
+the three tables was used by no vector, because it would then not test the
+wait.
 
 Ring chain testbench
 --------------------
@@ -287,27 +322,34 @@ Results
 -------
 
 On the current RTL, in Verilator as sign-off runs it (wall time of each
-run):
+run in sign-off's bench, coverage and mutant groups, and of the ring chain
+testbench built the same way):
 
 =============== ========= ======= =================================================
 run             result    time    figures
 =============== ========= ======= =================================================
-``workload``    pass      0.46 s  cycles_per_vector 24.000, 64 results
-``stalls``      pass      0.47 s  cycles_per_vector 23.771 with stalls, 160 results
-``lowrate``     pass      0.24 s  40 results
-``banks``       pass      0.34 s  90 results
-``core_reset``  pass      0.64 s  164 results
-``ring_reset``  pass      1.54 s  6 of 12 ring resets kept the old table, the six
+``workload``    pass      0.30 s  cycles_per_vector 24.000, 64 results
+``stalls``      pass      0.26 s  cycles_per_vector 23.771 with stalls, 160 results
+``lowrate``     pass      0.22 s  40 results
+``banks``       pass      0.28 s  90 results
+``core_reset``  pass      0.40 s  164 results
+``ring_reset``  pass      1.05 s  6 of 12 ring resets kept the old table, the six
                                   at offsets 0 to 5; 208 results
-``resets``      pass      3.76 s  165 results
-``ring``        pass      1.46 s  5 vectors in flight at the commit, 97 results
-``saturation``  pass      0.62 s  32 results
-``fetch_guard`` pass      1.21 s  16 of 19 ring resets left the core without a
+``resets``      pass      2.63 s  165 results
+``ring``        pass      1.35 s  5 vectors in flight at the commit, 97 results
+``saturation``  pass      0.37 s  32 results
+``fetch_guard`` pass      1.03 s  16 of 19 ring resets left the core without a
                                   table, 3 came after its fetch; 38 results
-ring chain      pass      0.91 s  2 results from each instance
+``table_wait``  pass      0.41 s  24 vectors on A, 12 on B, 12 on C; C committed in
+                                  cycle 364 of the stream, the last vector of A
+                                  in its third visit from cycle 544 at the
+                                  earliest, STATUS 0x03 in 5 reads before then,
+                                  the first vector on C admitted in cycle 599;
+                                  48 results
+ring chain      pass      1.23 s  2 results from each instance
 =============== ========= ======= =================================================
 
-The ten runs take 10.7 s together. They give the same results in the
+The eleven runs take 8.3 s together. They give the same results in the
 simulator, in four states, and there also with seeds 2 to 4. After a core
 reset ``mf_ready`` rose 108 cycles after the reset ended, against the
 bench's bound of 74.
@@ -363,14 +405,21 @@ a core that ignores the ring reset pin (mutant)         ``ring_reset``: a vector
                                                         15 to 35 cycles after the pin fell
 a frame time-out after 12 idle cycles (mutant)          ``ring``: byte 1 of a frame whose bytes came
                                                         13 cycles apart came back decremented
+a core that starts a fetch without waiting for the      ``table_wait``: STATUS 0x01 in cycle 395,
+vectors of the older table (``!table_old_busy`` taken   before the bound of cycle 544; ten vectors
+out of ``fetch_start`` in a copy of ``det_ring_node``)  of A computed partly or wholly with C; the
+                                                        first vector on C admitted in cycle 407
+``table_wait`` at 889 ps (``+wait_period_ns=0.889``)    ``table_wait``: C committed after the bound,
+                                                        no STATUS read before it, no vector on C
 ======================================================= ============================================
 
 Surviving mutants
 -----------------
 
-Each survivor below was run again on all ten runs, from all ones in
-Verilator and from an unknown start in the simulator, and no run fails. The argument follows for each, that no
-input allowed by the interface changes a port.
+Each survivor below was run again on the first ten runs, from all ones in
+Verilator and from an unknown start in the simulator, and sign-off's mutant
+check runs it on ``table_wait`` as well. No run fails. The argument follows
+for each, that no input allowed by the interface changes a port.
 
 ``x_valid`` of tile 2 inverted (``det_recur``)
   The tile then loads its output register and raises ``res_valid`` one cycle
@@ -390,8 +439,11 @@ input allowed by the interface changes a port.
   frame gap (56 ring cycles, 630 core cycles) after the weight write that
   stopped these swaps. A vector is computing for at most 424 cycles after it
   is admitted (15 vectors ahead at 24 cycles, then 64 cycles to its third
-  visit), so the wait has always ended by then. A commit that changes nothing
-  gives the same results whenever it is fetched.
+  visit), so at 889 ps the wait has always ended by then. At a slower core
+  clock, as in ``table_wait``, the repeated fetch can still be waiting for the
+  vectors of the older table when the next commit comes. It then takes the
+  committed table in the same cycle as the correct core. A commit that
+  changes nothing gives the same results whenever it is fetched.
 
 TABLE_VALID of the copy taken in every cycle but the right one (``det_ring_node``)
   The core then samples the snapshot's TABLE_VALID one cycle early, in the
@@ -428,9 +480,11 @@ Limits
 ------
 
 The rule that a new fetch waits until no vector admitted under the older of
-the two tables is still being computed is not exercised. Two commits are at
-least 56 ring cycles apart at the ring's frame pacing, and by then every
-vector of the older table has finished.
+the two tables is still being computed is tested only at the slow core clock
+of ``table_wait``, because at 889 ps it cannot be seen at the ports. The
+bench's bound on the time for which a vector is still being computed ends
+where its third visit begins. A core that fetched during the last vector's
+third visit, after that vector had taken its weights, would therefore pass.
 
 The bench sets no upper bound on the time from a commit to the new table,
 because the interface gives none. It checks only that a table is taken

@@ -130,6 +130,13 @@ module det_core_agent (
   logic    result_reported = 1'b0;
   longint  result_cycles [$];
   int      result_count = 0;
+  block_t  result_words;
+  vector_t result_seen;
+
+  // admissions with the newest table then, and the table that each result matched (-1 for none)
+  longint admit_cycles [$];
+  int     admit_newest [$];
+  int     result_tables [$];
 
   // weight tables
   table_t tables [$];
@@ -683,6 +690,8 @@ module det_core_agent (
     entry.model_result = item.model_result;
     entry.y = mf_partial;
     results.push_back(entry);
+    admit_cycles.push_back(cycle);
+    admit_newest.push_back(table_high);
     if (item.release_flag) begin
       release_count++;
     end
@@ -701,6 +710,7 @@ module det_core_agent (
       words[line * 128 +: 128] = load_image[slot][entry.block * 64 + line];
       known &= load_known[slot][entry.block * 64 + line];
     end
+    result_words = words;
     if (!known) begin
       fail($sformatf("bench: tag 0x%03h reads Gram block %0d of load %0d, which holds words the bench cannot predict",
                      entry.tag, entry.block, entry.load_index));
@@ -720,6 +730,38 @@ module det_core_agent (
         fail($sformatf("bench: tag 0x%03h carries a model result but its table is not fixed", entry.tag));
       end else if (candidate[0] !== entry.model_result) begin
         fail($sformatf("reference disagrees with the model on tag 0x%03h: %h against %h", entry.tag, candidate[0], entry.model_result));
+      end
+    end
+  endfunction
+
+  // a result that matches no candidate is tried against newer tables, and against the early iterations of one table
+  // and the late ones of a newer
+  function automatic void mismatch_report(result_t entry);
+    int newest;
+    int oldest;
+    table_t mixed;
+    newest = tables.size() - 1;
+    oldest = (entry.table_low > newest - 3) ? entry.table_low : newest - 3;
+    if (oldest < 0) begin
+      oldest = 0;
+    end
+    for (int index = entry.table_high + 1; index <= newest; index++) begin
+      if (index >= oldest && detect(result_words, entry.y, tables[index]) === result_seen) begin
+        fail($sformatf("tag 0x%03h matches table %0d, which was committed after the vector was admitted", entry.tag, index));
+        return;
+      end
+    end
+    for (int early = oldest; early < newest; early++) begin
+      for (int late = early + 1; late <= newest; late++) begin
+        for (int split = 1; split < 3; split++) begin
+          mixed = splice(tables[early], tables[late], split);
+          if (mixed !== tables[early] && mixed !== tables[late]
+              && detect(result_words, entry.y, mixed) === result_seen) begin
+            fail($sformatf("tag 0x%03h mixes two tables: iterations 1 to %0d match table %0d, the rest table %0d",
+                           entry.tag, split, early, late));
+            return;
+          end
+        end
       end
     end
   endfunction
@@ -755,14 +797,19 @@ module det_core_agent (
                      candidate[chosen][result_beat * 64 +: 64], entry.table_low + chosen, entry.table_low, entry.table_high, sym_data));
     end
     candidate_ok &= matched;
+    result_seen[result_beat * 64 +: 64] = sym_data;
     if (result_beat == 7) begin
-      if (candidate_ok != 0) begin
+      result_tables.push_back(-1);
+      if (candidate_ok == 0) begin
+        mismatch_report(entry);
+      end else begin
         for (int index = candidates - 1; index >= 0; index--) begin
           if (candidate_ok[index]) begin
             chosen = index;
           end
         end
         last_table = entry.table_low + chosen;
+        result_tables[result_tables.size() - 1] = last_table;
         if (freeze_active && entry.admit_cycle >= freeze_cycle) begin
           if (frozen_table < 0) begin
             frozen_table = last_table;

@@ -75,6 +75,16 @@ package det_ref_pkg;
     return unsigned18(weights[(3 * (iteration - 1) + role) * 18 +: 18]);
   endfunction
 
+  // the weights of iterations 1 to split from one table and the rest from another
+  function automatic table_t splice(table_t early, table_t late, int split);
+    table_t weights;
+    weights = late;
+    for (int bit_index = 0; bit_index < 54 * split; bit_index++) begin
+      weights[bit_index] = early[bit_index];
+    end
+    return weights;
+  endfunction
+
   // x(3) of one vector, in the layout of the symbol port
   function automatic vector_t detect(block_t block, vector_t y, table_t weights);
     longint x_re [4][16];

@@ -143,6 +143,13 @@ module farsund_det_tb;
 
   // clocks
 
+  function automatic void set_core_period(real value);
+    period_ns = value;
+    core_high = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
+    core_low = period_ns - core_high;
+    quarter = period_ns / 4.0;
+  endfunction
+
   task automatic run_clocks();
     fork
       forever begin
@@ -974,6 +981,158 @@ module farsund_det_tb;
     agent.wait_results(4000);
   endtask
 
+  // Vector n of a stream that starts at cycle first on an idle core cannot begin its third visit before
+  // first + 96 (ceil(n / 4) - 1) + 64, because each of the four positions starts at most one vector every 96 cycles.
+  function automatic longint third_visit_bound(longint first, longint count);
+    return first + 64 + 96 * ((count + 3) / 4 - 1);
+  endfunction
+
+  // the last cycle by which the node has acted on a byte that left the bench in a given cycle
+  function automatic longint node_acted(longint sent);
+    return sent + longint'($rtoi(5.0 * RING_PERIOD / period_ns)) + 1;
+  endfunction
+
+  task automatic test_table_wait();
+    real slow_period;
+    int first;
+    int older;
+    int middle;
+    int newest;
+    int count_older;
+    int used [3];
+    int reads;
+    int reads_early;
+    int target;
+    int last_older;
+    int first_newest;
+    longint stream_start;
+    longint bound;
+    longint commit_cycle;
+    longint sent_cycle;
+    longint fetched_cycle;
+    logic [7:0] value;
+    table_t third;
+
+    if (!$value$plusargs("wait_period_ns=%f", slow_period)) begin
+      slow_period = 19.7;
+    end
+    start_up(TABLE_MAIN, GRAM_MAIN);
+    older = agent.table_high;
+
+    // B is written ahead and committed later, so that one frame makes C
+    write_table(agent.case_table(TABLE_ALT));
+    third = agent.case_table(TABLE_ALT);
+    third[6 * 18 + 8 +: 8] = third[6 * 18 + 8 +: 8] ^ 8'h40;
+
+    // A commit that changes the table comes at least 56 ring cycles after the fetch of the one before, which at
+    // 889 ps is longer than any vector computes, so the core runs slower here to bring C inside the vectors of A.
+    agent.wait_cycles(10);
+    set_core_period(slow_period);
+    agent.wait_cycles(10);
+
+    // the stream at the full rate fills every slot before B is committed
+    first = agent.admit_cycles.size();
+    push_vectors(SET_WORKLOAD, 0, 48, 0, 1'b0);
+    agent.wait_cycles(300);
+    commit_table();
+    middle = agent.table_high;
+
+    // C once B has been fetched, while the vectors of A are still in the core
+    write_table(third);
+    target = master.bytes_sent + 3;
+    fork
+      commit_table();
+      begin
+        wait (master.bytes_sent >= target);
+        commit_cycle = agent.cycle;
+      end
+    join
+    newest = agent.table_high;
+
+    stream_start = agent.admit_cycles[first];
+    count_older = 0;
+    for (int index = first; index < agent.admit_cycles.size(); index++) begin
+      if (agent.admit_newest[index] == older) begin
+        count_older++;
+      end
+    end
+    bound = third_visit_bound(stream_start, count_older);
+    $display("table_wait: %0d vectors admitted before B was committed, the last can begin its third visit at cycle %0d at the earliest, C committed at cycle %0d",
+             count_older, bound - stream_start, commit_cycle - stream_start);
+    if (node_acted(commit_cycle) + 3 >= bound) begin
+      fail($sformatf("the run does not test the wait: C committed at cycle %0d of the stream, after the vectors of A can have finished (cycle %0d)",
+                     commit_cycle - stream_start, bound - stream_start));
+    end
+
+    // COMMIT_PENDING stays set while the fetch of C waits
+    reads = 0;
+    reads_early = 0;
+    value = 8'h03;
+    while (value !== 8'h01 && reads < 40) begin
+      target = master.bytes_sent + 3;
+      fork
+        master.read_register(8'h00, ADDRESS_STATUS, 8'hA5, value);
+        begin
+          wait (master.bytes_sent >= target);
+          sent_cycle = agent.cycle;
+        end
+      join
+      reads++;
+      if (node_acted(sent_cycle) < bound) begin
+        reads_early++;
+        if (value !== 8'h03) begin
+          fail($sformatf("STATUS reads 0x%02h at cycle %0d of the stream, before a vector of table A can have finished (cycle %0d), 0x03 expected while the fetch of C waits",
+                         value, sent_cycle - stream_start, bound - stream_start));
+        end
+      end else if (value !== 8'h01 && value !== 8'h03) begin
+        fail($sformatf("STATUS reads 0x%02h after the commit of C, 0x01 or 0x03 expected", value));
+      end
+    end
+    fetched_cycle = sent_cycle;
+    if (value !== 8'h01) begin
+      fail($sformatf("STATUS still reads 0x%02h after %0d reads, the core never fetched C", value, reads));
+    end
+    if (reads_early == 0) begin
+      fail("the run does not test the wait: no STATUS read reached the node before the vectors of A can have finished");
+    end
+    agent.table_confirm();
+    agent.wait_results(4000);
+
+    // tables in admission order, and C only after the last vector of A
+    used = '{0, 0, 0};
+    last_older = -1;
+    first_newest = -1;
+    for (int index = first; index < agent.result_tables.size(); index++) begin
+      if (agent.result_tables[index] == older || agent.admit_newest[index] == older) begin
+        last_older = index;
+      end
+      if (agent.result_tables[index] == older) begin
+        used[0]++;
+      end else if (agent.result_tables[index] == middle) begin
+        used[1]++;
+      end else if (agent.result_tables[index] == newest) begin
+        used[2]++;
+      end
+      if (agent.result_tables[index] == newest && first_newest < 0) begin
+        first_newest = index;
+      end
+    end
+    if (used[0] == 0 || used[1] == 0 || used[2] == 0) begin
+      fail($sformatf("the run does not test the wait: tables A, B and C used by %0d, %0d and %0d vectors", used[0], used[1], used[2]));
+    end
+    if (last_older >= 0) begin
+      bound = third_visit_bound(stream_start, last_older - first + 1);
+    end
+    if (first_newest >= 0 && agent.admit_cycles[first_newest] < bound) begin
+      fail($sformatf("the vector admitted at cycle %0d of the stream used C, before the last vector of A (vector %0d of the stream) can have finished (cycle %0d)",
+                     agent.admit_cycles[first_newest] - stream_start, last_older - first, bound - stream_start));
+    end
+    $display("table_wait: %0d vectors on A, %0d on B, %0d on C; the last vector of A can begin its third visit at cycle %0d at the earliest, the first vector on C was admitted at cycle %0d",
+             used[0], used[1], used[2], bound - stream_start, (first_newest >= 0) ? agent.admit_cycles[first_newest] - stream_start : -1);
+    $display("table_wait: COMMIT_PENDING read set %0d times before that bound, STATUS read 0x01 from cycle %0d (%0d reads)",
+             reads_early, fetched_cycle - stream_start, reads);
+  endtask
+
   // end of run
 
   task automatic finish_run();
@@ -997,9 +1156,7 @@ module farsund_det_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases));
     void'($value$plusargs("seed=%d", seed));
-    core_high = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
-    core_low = period_ns - core_high;
-    quarter = period_ns / 4.0;
+    set_core_period(period_ns);
     agent.set_seed(seed);
     master.set_seed(seed);
     agent.load_cases(cases);
@@ -1029,6 +1186,7 @@ module farsund_det_tb;
       "ring": test_ring();
       "fetch_guard": test_fetch_guard();
       "saturation": test_saturation();
+      "table_wait": test_table_wait();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
