@@ -862,7 +862,7 @@ module farsund_det_tb;
         wait (master.bytes_sent >= target);
         $display("table committed with %0d vectors in flight", agent.results.size());
         if (agent.results.size() < 4) begin
-          fail("bench: fewer than four vectors in flight when the table was committed");
+          fail("fewer than four vectors in flight when the table was committed");
         end
       end
     join

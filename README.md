@@ -69,7 +69,7 @@ for byte from the committed files. The RTL is frozen, with the outlines
 above held as goals in both levels' limits.
 
 Closed: the specification and interface, the reference model and its
-vectors, the RTL of both levels, the testbench (ten runs), the constraints by
+vectors, the RTL of both levels, the testbench (eleven runs), the constraints by
 mode, both levels through routing, GDS and the whole sign-off, the project's
 own checks, and the hand-off views with the check that reads them
 (`make handoff handoff-check`, described in `doc/integration.rst`).
@@ -99,8 +99,11 @@ Open items and known weaknesses:
   and sign-off's RTL check of the tile proves the next states of 1,156 of
   its 1,989 registers and rests the other 833 on 64 random runs of 20,000
   cycles (r12).
-- The rule that a weight fetch waits for the older table's vectors is not
-  exercised by the testbench.
+- The rule that a weight fetch waits for the older table's vectors cannot
+  be seen at the ports at 889 ps, so the testbench's `table_wait` run tests
+  it with `core_clk` slowed to 19.7 ns. The RTL frees the older table when
+  the last vector's third visit has read its weights, a few cycles before
+  that vector's results leave, which no result can show.
 
 ## Layout of the repository
 
