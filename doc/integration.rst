@@ -590,7 +590,7 @@ resolved and read. Integration must do the same, or read the shift mode with
 the gates' test enable free.
 
 The tile's slice report shows every one of the 1,979 slice registers within
-2 um of its site, the farthest at 1.242 um (r13).
+2 um of its site, the farthest at 1.242 um (r14).
 
 Reading the hand-off
 ~~~~~~~~~~~~~~~~~~~~
@@ -607,7 +607,7 @@ three damaged copies of the folders (a tile Liberty taken away, a port
 renamed in the SDC, one net taken out of the SPEF), and each fails.
 ``make handoff-compare`` sets its figures beside sign-off's.
 
-Worst slack in ps from the release run r13, with sign-off's beside it:
+Worst slack in ps from the release run r14, with sign-off's beside it:
 
 =========================== ========= ========= =========== ===========
 check                       hand-off  sign-off  top's model  difference

@@ -1,5 +1,5 @@
-r13: release 1.0
-================
+r13: first release run
+======================
 
 The release run took a fresh clone of commit 2910c1b with ``build/``
 pointing at an empty folder and ran::
@@ -79,3 +79,6 @@ Not run
 The TT views were not read by the hand-off check. The hand-off's SDC files
 still hold Tcl (``set``, ``for``) and were read only by OpenSTA. Crosstalk is
 not analysed, as in r12.
+
+The release then moved to commit 786bb46, whose testbench has one more run,
+and run r14 repeated this one there.

@@ -127,7 +127,16 @@ estimates and ideal clocks. Area is standard-cell area.
      - tile 2,410, top 4,256
    * - `r13 <r13_release.rst>`_
      - both
-     - release run and hand-off, SIGNOFF PASS at both levels
+     - first release run and hand-off, SIGNOFF PASS at both levels
+     - 0 (tile +36.0, top +3.0)
+     - 0
+     - tile +9.28, top +10.9
+     - as r12
+     - 0 judged markers
+     - tile 2,410, top 4,256
+   * - `r14 <r14_release.rst>`_
+     - both
+     - release 1.0 and hand-off, SIGNOFF PASS at both levels
      - 0 (tile +36.0, top +3.0)
      - 0
      - tile +9.28, top +10.9

@@ -11,7 +11,7 @@ pipeline, the sequencer and a register-ring node.
 
 ![routed top level](doc/images/farsund_det_routed.png)
 
-The routed top level of run r13: two rows of eight tiles (green) either side
+The routed top level of run r14: two rows of eight tiles (green) either side
 of the spine, with the Gram SRAMs (blue) in pairs under the tiles that read
 them and the iterate register files (orange) between the pairs. The supply
 is left out and the signal wiring dimmed. Drawn by `make
@@ -19,9 +19,9 @@ doc/images/farsund_det_routed.png`.
 
 ## Release
 
-Release 1.0 is commit 2910c1b (tag `v1.0`). Run r13 took a clean checkout
+Release 1.0 is commit 786bb46 (tag `v1.0`). Run r14 took a clean checkout
 of it to GDS, signed both levels off with the release bars and passed every
-own check and the hand-off's reading check (`runs/r13_release.rst`):
+own check and the hand-off's reading check (`runs/r14_release.rst`):
 
     SIGNOFF PASS det_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS farsund_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
@@ -32,10 +32,11 @@ rest of what the integrator needs in `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure below comes from run r13 on commit 2910c1b, whose layouts are
+Every figure below comes from run r14 on commit 786bb46, whose layouts are
 equal byte for byte to those of run r12, a `make signoff` of commit c5d31b1
 from a clean checkout (`runs/r12_clean_signoff.rst`). Figures are
-sign-off's unless marked as an own check.
+sign-off's unless marked as an own check. Later commits change documents
+only.
 
 | target | specification | result |
 |---|---|---|
@@ -61,9 +62,9 @@ only, timed with a 10% derate, so they are estimates.
 
 ## Status
 
-Both levels are signed off and released as 1.0. Runs r12 (commit c5d31b1)
-and r13 (commit 2910c1b, with `--release`) each rebuilt them from a clean
-checkout and ended in `SIGNOFF PASS det_tile` and `SIGNOFF PASS
+Both levels are signed off and released as 1.0. Runs r12 (commit c5d31b1),
+r13 (commit 2910c1b) and r14 (commit 786bb46), the last two with
+`--release`, each rebuilt them from a clean checkout and ended in `SIGNOFF PASS det_tile` and `SIGNOFF PASS
 farsund_det`, and every own check passed on their layouts, which repeat byte
 for byte from the committed files. The RTL is frozen, with the outlines
 above held as goals in both levels' limits.
