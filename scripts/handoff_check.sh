@@ -83,4 +83,8 @@ while IFS=$'\t' read -r level view mode corner setup hold port_setup port_hold; 
   printf "%-12s %-8s %-6s %-6s %10s %10s %12s %12s\n" "$level" "$view" "$mode" "$corner" "$setup" "$hold" "$port_setup" \
       "$port_hold"
 done < "$out/results.tsv"
-echo "hand-off check: PASS, every file read, every constraint matched, every endpoint timed and every loaded net annotated"
+# every view of every level must meet timing at both corners, the timing model of the top as much as its netlist
+negative=$(awk -F'\t' '{ for (column = 5; column <= 8; column++) if ($column + 0 < 0) print $1, $2, $3, $4 }' \
+    "$out/results.tsv" | sort -u | paste -sd, -)
+[ -z "$negative" ] || fail "negative slack in $negative"
+echo "hand-off check: PASS, every file read, every constraint matched, every endpoint timed, every loaded net annotated and every view met"

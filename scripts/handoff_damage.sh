@@ -65,4 +65,13 @@ awk '
     || fail "no net left out of $spef"
 expect bare_net "drivers have no parasitics"
 
-echo "damaged hand-off: PASS, the check failed on each of the three damaged copies"
+# the top's timing model with a symbol output budget that leaves no room inside
+copy late_model
+sdc=$out/late_model/farsund_det/farsund_det_func_ss.sdc
+rm "$sdc"
+awk '$1 == "set_output_delay" && $4 == "-max" && $NF == "$sym_outputs" { $5 = $5 + 400; raised = 1 } { print }
+     END { exit !raised }' "$handoff/farsund_det/farsund_det_func_ss.sdc" > "$sdc" \
+    || fail "no symbol output budget to raise in $sdc"
+expect late_model "negative slack in .*farsund_det model func ss"
+
+echo "damaged hand-off: PASS, the check failed on each of the four damaged copies"
