@@ -103,3 +103,19 @@ report-repeaters: $(TOP_DIR)/final/$(TOP_NAME).odb
 	mkdir -p $(CHECK_DIR)
 	DESIGN_IN=$< $(PNR_RUN) -log $(CHECK_DIR)/repeaters.log scripts/repeaters.tcl > /dev/null
 	grep -v '^\[' $(CHECK_DIR)/repeaters.log | grep -v '^generated-by\|^read '
+
+# window of the symbol port at a stage of the top (WINDOW_STAGE, cts by default): setup at SS and hold at FF, each
+# corner in a session of its own, with the clock arrivals of the port's registers and the hold buffers behind
+# sym_ready; a report and no check
+WINDOW_STAGE ?= cts
+.PHONY: report-port-window
+report-port-window: $(TOP_DIR)/$(WINDOW_STAGE)/$(TOP_NAME).odb $(TOP_SRAM_FF_LIBS)
+	mkdir -p $(CHECK_DIR)
+	for corner in ss ff; do \
+	    $(call top_env,$(WINDOW_STAGE),$<) CORNER=$$corner CLOCK_TREE_BUILT=1 \
+	        SPEF=$(if $(filter final,$(WINDOW_STAGE)),$(CHECK_TOP_SPEF)) \
+	        WINDOW_OUT=$(CHECK_DIR)/port_window_$(WINDOW_STAGE)_$$corner.rpt \
+	        $(PNR_RUN) -log $(CHECK_DIR)/port_window_$(WINDOW_STAGE)_$$corner.log scripts/port_window.tcl > /dev/null \
+	        || { tail -5 $(CHECK_DIR)/port_window_$(WINDOW_STAGE)_$$corner.log; exit 1; }; \
+	    cat $(CHECK_DIR)/port_window_$(WINDOW_STAGE)_$$corner.rpt; \
+	done
