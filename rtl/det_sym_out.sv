@@ -1,5 +1,5 @@
 module det_sym_out #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 5
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -18,27 +18,39 @@ module det_sym_out #(
   output logic [11:0] sym_tag
 );
 
-  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  // ready register at the pin
+  logic ready_seen;
+
+  always_ff @(posedge clk) begin
+    ready_seen <= sym_ready;
+  end
 
   // output queue, head in entry 0
-  logic [78:0]           entry [DEPTH];
-  logic [COUNT_BITS-1:0] count;
-  logic [COUNT_BITS-1:0] tail;
+  logic [78:0]      entry [DEPTH];
+  logic [DEPTH-1:0] occupied;
+  logic [DEPTH-1:0] remaining;
+  logic [DEPTH-1:0] target;
 
-  // sym_ready may steer only the stage below, so the queue learns of a load one cycle late
-  // and offers its second entry in that cycle
-  logic        stage_loaded;
-  logic [78:0] candidate;
-  logic        candidate_valid;
+  // held beat
+  logic [78:0] held;
+  logic        held_valid;
+  logic        offered;
+  logic        advance;
 
-  assign taken = stage_loaded && sym_valid;
-  assign candidate = taken ? entry[1] : entry[0];
-  assign candidate_valid = count > COUNT_BITS'(taken);
-  assign tail = count - COUNT_BITS'(taken);
+  // the port shows the held beat until ready_seen reports it accepted, then the head of the queue
+  // a beat that the port did not show in the cycle before is held and also kept at the head, so both inputs of the
+  // multiplexer agree whatever ready_seen says
+  assign sym_valid = ready_seen ? occupied[0] : held_valid;
+  assign {sym_tag, sym_beat, sym_data} = ready_seen ? entry[0] : held;
+
+  assign advance = ready_seen || !offered;
+  assign taken = advance && occupied[0];
+  assign remaining = taken ? occupied >> 1 : occupied;
+  assign target = {DEPTH{push_valid}} & ~remaining & {remaining[DEPTH-2:0], 1'b1};
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push_valid && tail == COUNT_BITS'(i)) begin
+      if (target[i]) begin
         entry[i] <= {push_tag, push_beat, push_data};
       end else if (taken && i < DEPTH - 1) begin
         entry[i] <= entry[i + 1];
@@ -48,35 +60,31 @@ module det_sym_out #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      count <= '0;
+      occupied <= '0;
     end else begin
-      count <= tail + COUNT_BITS'(push_valid);
+      occupied <= remaining | target;
     end
   end
 
-  // output stage
-  logic load;
-
-  assign load = !sym_valid || sym_ready;
-
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      sym_valid <= 1'b0;
-      stage_loaded <= 1'b0;
-    end else begin
-      stage_loaded <= load;
-      if (load) begin
-        sym_valid <= candidate_valid;
-      end
+    if (advance) begin
+      held <= occupied[0] ? entry[0] : {push_tag, push_beat, push_data};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      {sym_tag, sym_beat, sym_data} <= candidate;
+    if (!reset_n) begin
+      held_valid <= 1'b0;
+      offered <= 1'b0;
+    end else if (advance) begin
+      held_valid <= occupied[0] || push_valid;
+      offered <= occupied[0];
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || reset_n !== 1'b1) !(count == COUNT_BITS'(DEPTH) && push_valid && !taken));
+  no_overflow: assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || reset_n !== 1'b1) !(occupied[DEPTH-1] && push_valid && !taken));
+  queue_packed: assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || reset_n !== 1'b1) (occupied & ~{occupied[DEPTH-2:0], 1'b1}) == '0);
+  copy_of_head: assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || reset_n !== 1'b1) !offered |-> held_valid == occupied[0] && (!held_valid || held == entry[0]));
+  held_until_taken: assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || reset_n !== 1'b1) sym_valid |=> ready_seen || (sym_valid && $stable({sym_tag, sym_beat, sym_data})));
 
 endmodule

@@ -38,7 +38,7 @@ module farsund_det
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 5;
 
   // resets
   logic core_reset_sync;
