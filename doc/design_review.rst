@@ -135,3 +135,105 @@ the testbench run or flow step that covers it. Runs are named by their
        cycles at the master.
      - ``ring`` (hop counts through the node); the two-instance ring chain
        testbench
+
+Revision 1.1
+------------
+
+Revision 1.1 adds timing margin at the top. It registers ``sym_ready`` at
+its pin, matches the clock of the east-edge port registers to the reference
+register's, and turns the router's crosstalk repair back on. Two more
+reviewers, each working alone from the requirements, the revision's plan, the
+interface and the record of run r12, showed the five faults below, duplicates
+merged. Their fixes are part of the revision, and the release run named in
+the table is that of revision 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - A register at the ``sym_ready`` pin alone does not widen the port's
+       window, because hold at FF sets the length of the path. The new
+       register sits on the east clock tap like the symbol registers, 46 ps
+       after the reference register on the west tap at FF. Without the
+       133 ps of logic, hold falls to about -42 ps, and hold repair puts the
+       delay back in buffers of 8.5 ps at FF (19.4 ps at SS). Setup plus 2.3
+       times hold stays near 39 ps, so setup ends between +1 and +27 ps, and
+       at +3 ps if repair stops where it did in 1.0.
+     - high
+     - The unshared clock path of the east-edge port registers is shortened
+       first and built like the reference's, so that the two track across
+       corners. The register at the pin follows, and hold repair on the port
+       paths aims at the revision's hold target instead of above it.
+     - the clock tree trial on the 1.0 RTL (``make report-port-window``,
+       run r15): setup at SS, hold at FF and hold buffers of the
+       ``sym_ready`` paths, before and after; sign-off slack of the release
+       run
+   * - Q2
+     - Without a multiplexer at the outputs, the output registers of cycle
+       t+1 are loaded before ``sym_ready`` of cycle t is known. A beat
+       accepted in cycle t and shown again in t+1 is taken twice if
+       ``sym_ready`` stays high, and the result has nine beats. The interface
+       and the plan also state that every output comes straight from a
+       register.
+     - medium
+     - The symbol outputs leave through a 2:1 multiplexer whose select is a
+       register. The interface, the specification and the integration notes are
+       amended for the symbol outputs, and the select's tree (about 80
+       loads) is budgeted at SS.
+     - ``stalls``, ``core_reset`` and ``saturation`` (random
+       ``sym_ready``); the testbench ``sym_port_tb``, whose runs toggle
+       ``sym_ready`` every cycle and stall on each beat of a result;
+       sign-off slack on the symbol outputs of the release run
+   * - Q3
+     - The crosstalk repair had no bound on power or drop. The top's power
+       can grow by only about 6 mW before its static drop exceeds the 2%
+       share, so a repeat of the 22,500 buffers of 1.0 on the busiest long
+       nets breaks the drop if each buffer draws a twelfth of an average
+       cell.
+     - medium
+     - The repair is judged at global route by the buffers it adds, the
+       top's power on the workload and its static drop, and it is kept only
+       within the share.
+     - the global-route trials of the repair (run r15); sign-off's drop
+       check and the own drop check on the release run
+   * - Q4
+     - Copying every output of the broadcast registers (2,893) adds about
+       2,975 scan flops. The top's 16 chains have about 1,900 free places,
+       so chains exceed 500 flops.
+     - medium
+     - No copies in revision 1.1 (Q5). The output entry and the ready
+       register add about 81 flops.
+     - the chain report and the scan shift check through every chain on the
+       release run
+   * - Q5
+     - Copies of the broadcast registers for each row of tiles cannot halve
+       its repeaters. A west-half operand net is a trunk of 210 um with eight
+       branches, and copies at the edges of the spine save 8 to 16% of its
+       wire (4 to 8% for the bits that reach all sixteen tiles). The 1,024
+       matrix-row outputs are not copied. About 600 repeaters would go and
+       about 440 flops on an ungated clock would come, so the copies miss
+       their own aim.
+     - medium
+     - The copies are left out of revision 1.1. The broadcast's coupling is
+       treated with layers and spacing where the crosstalk repair asks for
+       it.
+     - ``make report-repeaters`` (repeaters by class) on the release run
+
+The reviewers also worked these cases through and found that they hold:
+
+* the valid/ready rule at the port with the multiplexer, with ``sym_ready``
+  high, low, toggling and stalled on each beat (8 beats in 24 cycles)
+* a core reset while a beat is held on the port, and the first cycle after
+  it
+* the loop bound, with the last write in cycle 30 and the next read in
+  cycle 32
+* the symbol outputs through the multiplexer, at about +40 ps in the 311 ps
+  that the port leaves inside, after uncertainty and derate
+* the top's own cells at synthesis, about 15,800 of at most 24,000
+* hold in 1.0, above the revision's target of +5 ps at FF

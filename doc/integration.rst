@@ -12,8 +12,9 @@ clocking and budgets are derived in `Farsund-DET specification`.
 
 Every figure on this page names the run that made it. Run r12 rebuilt both
 levels from a clean checkout and signed them off (SIGNOFF PASS at both), and
-its layouts are equal to those of the tile's r07 and the top's r11. Figures
-that rest on the SRAM views are estimates (see Open caveats).
+its layouts are equal to those of the tile's r07 and the top's r11. Run r14,
+the release run of 1.0, gave the same layouts byte for byte. Figures that
+rest on the SRAM views are estimates (see Open caveats).
 
 .. list-table::
    :header-rows: 1
@@ -43,9 +44,10 @@ that rest on the SRAM views are estimates (see Open caveats).
    * - cells
      - 28,895 in the spine, 19,200 in each tile
      - r12
-   * - power on the workload
-     - 140.4 mW (estimate)
-     - r12
+   * - power on the workload at SS
+     - 140.4 mW (estimate), of it 114.4 mW in the SRAMs, 14.7 mW in the
+       tiles and about 11.3 mW in the top's own logic
+     - r14
    * - static IR drop
      - 1.91% top, 0.16% tile (estimate)
      - r12
@@ -143,9 +145,10 @@ Both reset pins are active low and asynchronous. Each passes a two-flop
 synchronizer and one more register in its own domain and then acts as a
 synchronous reset, so its clock must run while the pin is low. The logic of a
 domain is in reset from the third rising edge of its clock after the pin falls
-until the third rising edge after it rises. Every output leaves a register, so
-the outputs that a reset clears take their reset values one edge later, at the
-fourth rising edge after the pin falls.
+until the third rising edge after it rises. Every output leaves a register,
+or on the symbol port a multiplexer whose select is a register, so the outputs
+that a reset clears take their reset values one edge later, at the fourth
+rising edge after the pin falls.
 
 ============== ======== ============================ ================================
 reset          domain   minimum time low             clears
@@ -316,12 +319,12 @@ register are the chip's to cover. Every input is taken as driven by a
 port meets a buffer at its pin. The soft demapper sits across the uplink
 cluster, so the symbol port leaves only 35% of the period inside the block.
 
-Every input goes to a register and every output leaves one, with one
-exception. ``sym_ready`` drives, through a buffer tree, the load enables of
-the symbol output stage (the 80 registers of ``sym_valid``, ``sym_data``,
-``sym_beat`` and ``sym_tag``) and the flag that tells the output queue of a
-load. That stage stands at the east edge. Setup margins at the top are
-thinnest on this path, with a worst slack of +3.0 ps at SS (r12).
+Every input goes to a register and every output leaves one, except the
+outputs of the symbol port. ``sym_valid``, ``sym_data``, ``sym_beat`` and
+``sym_tag`` leave through a 2:1 multiplexer whose select is a register, so no
+logic from any input reaches them within the cycle. ``sym_ready`` enters
+exactly one register beside its pin. The symbol output stage stands at the
+east edge.
 
 The reset pins are asynchronous. Only the wire from each pin to the first
 stage of its synchronizer is bounded, to one period of its clock (889 ps and
@@ -437,12 +440,18 @@ macro                     count  assumed      in all
 ``fakeregfile_128x64``    6      2 mW each    12 mW
 ========================= ====== ============ ===========
 
-================================== ================================= =====
-figure                             value                             run
-================================== ================================= =====
-``farsund_det`` on the workload    140.4 mW (estimate)               r12
-``det_tile`` on its own workload   0.92 mW                           r12
-================================== ================================= =====
+In the split of the top's figure below, the sixteen tiles are taken at
+0.92 mW each, and the top's own logic is the rest.
+
+=========================================== ========================= =====
+figure                                      value                     run
+=========================================== ========================= =====
+``farsund_det`` on the workload, in all     140.4 mW (estimate)       r14
+the SRAMs, Liberty power and allowance      62.4 + 52 = 114.4 mW      r14
+the sixteen tiles                           16 x 0.92 = 14.7 mW       r14
+the top's own logic                         about 11.3 mW             r14
+``det_tile`` on its own workload            0.92 mW                   r14
+=========================================== ========================= =====
 
 The SRAM views carry no power of a real array, so every figure that includes
 them, and the drop that follows from them, is an estimate.

@@ -11,7 +11,11 @@ testbench needs is given here once.
 
 All core ports are sampled and driven on the rising edge of ``core_clk``.
 A transfer takes place in a cycle in which both valid and ready are high.
-Every output comes straight from a register.
+Every output but those of the symbol port comes straight from a register.
+``sym_valid``, ``sym_data``, ``sym_beat`` and ``sym_tag`` leave through a 2:1
+multiplexer whose select is a register, so no logic from any input reaches
+them within the cycle. ``sym_ready`` enters exactly one register beside its
+pin.
 
 Data formats
 ------------
