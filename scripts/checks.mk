@@ -32,7 +32,7 @@ CHECK_MACRO_MODELS := tb/macros/fakeram7_64x256.sv tb/macros/fakeregfile_128x64.
 CHECK_RTL_MODELS := tb/cells/ICGx1_ASAP7_75t_L.sv $(CHECK_MACRO_MODELS)
 CHECK_RTL = rtl/det_pkg.sv $(sort $(filter-out rtl/det_pkg.sv,$(TOP_RTL) $(TILE_RTL)))
 
-CHECKS := check-flat-timing check-scan-shift check-four-state check-clocks check-vt check-ir check-loop check-slice
+CHECKS := check-sym-port check-flat-timing check-scan-shift check-four-state check-clocks check-vt check-ir check-loop check-slice
 
 .PHONY: checks $(CHECKS)
 
@@ -49,6 +49,11 @@ $(CHECK_CELLS_DIR)/.copied: $(CHECK_CELL_SOURCES)
 	    done; \
 	done
 	touch $@
+
+# the symbol port's own testbench, which toggles sym_ready and stalls on each beat
+SYM_PORT_RUNS := +test=toggle +test=beat_stall +test=held_reset
+check-sym-port:
+	CHECK_THREADS=$(CHECK_THREADS) bash scripts/sym_port.sh $(CHECK_DIR)/sym_port $(SYM_PORT_RUNS)
 
 # flat timing of the top with its sixteen tiles
 check-flat-timing:

@@ -178,3 +178,9 @@ sources.VSS = [
     ["M9", 499.5, 181.0], ["M9", 542.7, 169.0], ["M9", 542.7, 175.0], ["M9", 542.7, 181.0],
     ["M9", 553.5, 169.0], ["M9", 553.5, 175.0], ["M9", 553.5, 181.0]
 ]
+
+# the symbol port's testbench: sym_ready toggling every cycle, a stall on each beat, a core reset on a held beat
+[[extra_bench]]
+top = "sym_port_tb"
+files = ["tb/det_ref_pkg.sv", "tb/det_core_agent.sv", "tb/det_ring_master.sv", "tb/sym_port_tb.sv"]
+plusargs = ["+test=toggle", "+test=beat_stall", "+test=held_reset"]
