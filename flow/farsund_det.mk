@@ -126,13 +126,16 @@ $(TOP_DIR)/route/$(TOP_NAME).odb: $(TOP_DIR)/stamps/route
 	$(call top_stage,route,$(TOP_DIR)/grt/$(TOP_NAME).odb,flow/$(TOP_NAME)/route.tcl,CLOCK_TREE_BUILT=1)
 	cat $(TOP_DIR)/route/route.rpt
 
-# last repairs on the routed top, on extracted wires, with both corners and then with SS alone
+# last repairs on the routed top, on extracted wires, with both corners, then the hold buffers behind sym_ready
+# trimmed at FF alone, then setup with SS alone
 $(TOP_NAME)-eco: $(TOP_DIR)/eco/$(TOP_NAME).odb
 $(TOP_DIR)/stamps/eco: $(TOP_DIR)/route/$(TOP_NAME).odb flow/$(TOP_NAME)/eco.tcl flow/$(TOP_NAME)/extract.tcl \
+                       flow/$(TOP_NAME)/port_hold.tcl \
                        $(TOP_COMMON) FORCE
 	$(content_stamp)
 $(TOP_DIR)/eco/$(TOP_NAME).odb: $(TOP_DIR)/stamps/eco
 	$(call top_stage,eco,$(TOP_DIR)/route/$(TOP_NAME).odb,flow/$(TOP_NAME)/eco.tcl,CLOCK_TREE_BUILT=1)
+	$(call top_stage,eco,$(TOP_DIR)/eco/$(TOP_NAME).odb,flow/$(TOP_NAME)/port_hold.tcl,CLOCK_TREE_BUILT=1 CORNER=ff,_ff)
 	$(call top_stage,eco,$(TOP_DIR)/eco/$(TOP_NAME).odb,flow/$(TOP_NAME)/eco.tcl,CLOCK_TREE_BUILT=1 CORNER=ss,_ss)
 	cat $(TOP_DIR)/eco/eco.rpt
 
