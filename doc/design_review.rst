@@ -139,13 +139,14 @@ the testbench run or flow step that covers it. Runs are named by their
 Revision 1.1
 ------------
 
-Revision 1.1 adds timing margin at the top. It registers ``sym_ready`` at
-its pin, matches the clock of the east-edge port registers to the reference
-register's, and turns the router's crosstalk repair back on. Two more
-reviewers, each working alone from the requirements, the revision's plan, the
-interface and the record of run r12, showed the five faults below, duplicates
-merged. Their fixes are part of the revision, and the release run named in
-the table is that of revision 1.1.
+Revision 1.1 adds timing margin at the top by registering ``sym_ready`` at
+its pin. Two more steps were planned with it, a clock for the east-edge port
+registers that tracks the reference register's and the router's crosstalk
+repair at the top. Neither met its aim in the trials of run r15, so both stay
+as in 1.0. Two more reviewers, each working alone from the requirements, the
+revision's plan, the interface and the record of run r12, showed the five
+faults below, duplicates merged. The release run named in the table is r16,
+that of revision 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +170,9 @@ the table is that of revision 1.1.
      - The unshared clock path of the east-edge port registers is shortened
        first and built like the reference's, so that the two track across
        corners. The register at the pin follows, and hold repair on the port
-       paths aims at the revision's hold target instead of above it.
+       paths aims at the revision's hold target instead of above it. The
+       clock change did not widen the window in r15 and was not kept; the
+       ECO stage trims the hold buffers behind ``sym_ready`` at FF alone.
      - the clock tree trial on the 1.0 RTL (``make report-port-window``,
        run r15): setup at SS, hold at FF and hold buffers of the
        ``sym_ready`` paths, before and after; sign-off slack of the release
@@ -199,7 +202,9 @@ the table is that of revision 1.1.
      - medium
      - The repair is judged at global route by the buffers it adds, the
        top's power on the workload and its static drop, and it is kept only
-       within the share.
+       within the share. In r15 it stayed within the power allowance but
+       missed setup by 16 to 266 ps at global route in every trial, so it
+       stays off at the top.
      - the global-route trials of the repair (run r15); sign-off's drop
        check and the own drop check on the release run
    * - Q4
