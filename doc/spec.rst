@@ -318,10 +318,32 @@ its wire crosses a channel of up to 200 um, so each side of the edge gets
 left to skew between the two clock trees. The earliest arrival at a tile
 input is taken as 15 ps.
 
+The symbol port leaves 311 ps of the period inside the top (578 ps outside),
+from which 27 ps of uncertainty and the 5% derate of the unshared clock paths
+come off. ``sym_ready`` goes to one register beside its pin, so its path is
+the input buffer and wire, and the delay that hold at FF asks for. The symbol
+outputs leave through 2:1 multiplexers whose select, the ``sym_ready``
+register, drives 80 of them. Their budget at SS:
+
+=============================== =========== ================
+stage                           budget (ps) r16 layout (ps)
+=============================== =========== ================
+select register, clock to Q     60          58
+select tree, two stages         70          61
+multiplexer                     30          23
+output buffer at the pin        50          46
+=============================== =========== ================
+
+That is 210 ps of the 311, and leaves room for a hold buffer or two where FF
+asks for them (29 ps each at SS in r16).
+
 State of the design
 -------------------
 
-The RTL is frozen as of the first full layout pass of both levels. The
+The RTL is frozen as of revision 1.1, whose one change from release 1.0 is
+the register at ``sym_ready`` with the output multiplexer and the fifth
+queue entry that go with it (the top's worst setup paths in 1.0 ran from
+``sym_ready`` through the load enables of the symbol registers). The
 outlines are fixed: the tile is 58.212 x 69.120 um and the die is 571.428 x
 212.760 um, and both are held as goals on the die area in each level's
 limits. Later changes to either go through an ECO.
