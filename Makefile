@@ -28,9 +28,9 @@ check-tools:
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-# continuous integration: sources, bench and mutants, the tile through global placement with its
+# continuous integration: sources, bench and mutants, the symbol port bench, the tile through global placement with its
 # equivalence proof, the early checks of both levels, and the floorplan and scan targets
-ci: check-tools model-test ci-signoff det_tile-gplace det_tile-equiv-gplace ci-early ci-floorplan
+ci: check-tools model-test ci-signoff check-sym-port det_tile-gplace det_tile-equiv-gplace ci-early ci-floorplan
 	@echo "CI PASS"
 
 ci-signoff:

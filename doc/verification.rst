@@ -300,6 +300,46 @@ registers changes as a frame leaves, before the node acts on it, which is
 safe because no vector is offered before STATUS shows the commit fetched. It
 is a project test and not a sign-off run.
 
+Symbol port testbench
+---------------------
+
+``sym_port_tb`` (``tb/sym_port_tb.sv``, files in ``tb/sym_port_tb.f``) was
+added with revision 1.1, which registers ``sym_ready`` at its pin and drives
+the symbol outputs through a multiplexer with a registered select. It reuses
+the locked agent and reference package as they are and steers ``sym_ready``
+itself. In every cycle it checks at the pins that a beat shown with
+``sym_valid`` stays unchanged until it is accepted, that each accepted beat
+is the next one expected (tag, beats 0 to 7 in order, data equal to
+``sym_workload.hex``), that none is taken twice or lost, and that
+``sym_valid`` is never high with no result owed.
+
+================ =====================================================================
+run              what it does
+================ =====================================================================
+``toggle``       ``sym_ready`` toggles every cycle, in one phase and then the other,
+                 over 64 vectors at the full input rate and 16 sparse ones; one
+                 result every 24.5 cycles at most over results 15 to 63, since ready
+                 is high 12 of every 24 cycles, more than the 8 beats of a result
+``beat_stall``   each new beat is held off 1, 2, 3, 1, ... cycles and then accepted,
+                 then 0 to 3 cycles at random, at the full rate and sparse
+``held_reset``   a core reset while beat 0, 3 or 7 is held with ``sym_ready`` low,
+                 for 2, 3 or 7 cycles and then 4; the held beat stays for two edges
+                 after the pin falls and is gone from the fourth, ``sym_valid`` stays
+                 low through the third edge after the pin rises, and the first result
+                 after the reset is that of the first vector admitted after it
+================ =====================================================================
+
+It is registered as an extra bench of sign-off's coverage and mutants, which
+do not count it at a release, and ``make check-sym-port`` runs it in
+Verilator with assertions on (about 15 seconds with the build). Each run
+failed on scratch output stages kept out of the repository: one without the
+registered select (a beat changed before it was accepted, and later one taken
+twice), one that drops a beat when an acceptance follows a stall (beats
+lost), one not reset with the core and one reset two edges early
+(``held_reset``), and a changed expected value (``toggle``, ``beat_stall``).
+``make check-sym-port`` failed on a copy of the RTL whose symbol outputs
+bypass the multiplexer.
+
 Running
 -------
 
