@@ -15,18 +15,18 @@ det_tile,synth_cells,16320
 det_tile,timed_endpoints,8064
 det_tile,wire_length_um,91317.4
 farsund_det,bench_cycles_per_vector,24
-farsund_det,bench_workload_end_ns,14682.7
+farsund_det,bench_workload_end_ns,14669.4
 farsund_det,bench_workload_start_ns,13258.2
-farsund_det,cell_area_um2,4255.8
+farsund_det,cell_area_um2,4393.2
 farsund_det,core_area_um2,40114.2
 farsund_det,die_area_um2,121577
 farsund_det,excepted_endpoints,1328
 farsund_det,exceptions,18
-farsund_det,hold_slack_ns,0.010872
+farsund_det,hold_slack_ns,0.009906
 farsund_det,max_delays_ns,10.889
 farsund_det,period_ns,0.889
-farsund_det,power_mw,140.428
-farsund_det,setup_slack_ns,0.003043
-farsund_det,synth_cells,15176
-farsund_det,timed_endpoints,38664
-farsund_det,wire_length_um,979972
+farsund_det,power_mw,140.552
+farsund_det,setup_slack_ns,0.031092
+farsund_det,synth_cells,15597
+farsund_det,timed_endpoints,38998
+farsund_det,wire_length_um,992632
