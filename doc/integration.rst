@@ -13,7 +13,9 @@ clocking and budgets are derived in `Farsund-DET specification`.
 Every figure on this page names the run that made it. Run r12 rebuilt both
 levels from a clean checkout and signed them off (SIGNOFF PASS at both), and
 its layouts are equal to those of the tile's r07 and the top's r11. Run r14,
-the release run of 1.0, gave the same layouts byte for byte. Figures that
+the release run of 1.0, gave the same layouts byte for byte. Run r17 is the
+release run of revision 1.1, whose tile is that of 1.0 and whose top was laid
+out anew for the register at ``sym_ready``. The table gives revision 1.1. Figures that
 rest on the SRAM views are estimates (see Open caveats).
 
 .. list-table::
@@ -30,27 +32,27 @@ rest on the SRAM views are estimates (see Open caveats).
      - 58.212 x 69.120 um
      - r12
    * - setup slack at SS
-     - +3.0 ps top, +36.0 ps tile
-     - r12
+     - +31.1 ps top, +36.0 ps tile
+     - r17
    * - hold slack at FF
-     - +10.9 ps top, +9.28 ps tile
-     - r12
+     - +9.9 ps top, +9.28 ps tile
+     - r17
    * - flat timing of both levels (own check)
-     - +3.5 ps setup, +9.7 ps hold
-     - r12
+     - +24.6 ps setup, +9.7 ps hold
+     - r17
    * - throughput on the workload
      - one vector per 24 core cycles (46.9 M vectors per second)
-     - r12
+     - r17
    * - cells
-     - 28,895 in the spine, 19,200 in each tile
-     - r12
+     - 30,762 in the spine, 19,200 in each tile
+     - r17
    * - power on the workload at SS
-     - 140.4 mW (estimate), of it 114.4 mW in the SRAMs, 14.7 mW in the
-       tiles and about 11.3 mW in the top's own logic
-     - r14
+     - 140.6 mW (estimate), of it 114.4 mW in the SRAMs, 14.7 mW in the
+       tiles and 11.5 mW in the top's own logic
+     - r17
    * - static IR drop
      - 1.91% top, 0.16% tile (estimate)
-     - r12
+     - r17
 
 On the SoC
 ----------
@@ -130,9 +132,9 @@ beyond it is not covered.
 both ways along the spine to a tap at each column pair, which also feeds the
 clock pins of the four tiles beside it. ``ring_clk`` has its own small tree
 at the ring node. At SS the mean latency of ``core_clk`` at the top's
-registers is 423.1 ps with 69.8 ps of skew, and the registers on port paths
-lie within 35.3 ps of their mean (r12). The tile's own tree adds 169.6 ps
-with 7.6 ps of skew (r12). The Liberty views carry these latencies.
+registers is 452.8 ps with 74.2 ps of skew, and the registers on port paths
+lie within 43.4 ps of their mean, against sign-off's bound of 44.45 ps (r17).
+The tile's own tree adds 169.6 ps with 7.6 ps of skew (r17). The Liberty views carry these latencies.
 
 The only crossing between the clocks is the weight fetch, a four-phase
 handshake with two-flop synchronizers and a snapshot that is held stable while
@@ -344,8 +346,8 @@ The floorplan places the pins by the data flow: Gram and matched-filter data
 enter on the west edge, results leave on the east edge, both centred on the
 spine, and the scan, ring, clock and reset pins stand on the south edge in
 the channels (`Farsund-DET specification`, section Top floorplan). The
-positions below are pin centres in the routed layout of r12, from the die's
-lower left corner.
+positions below are pin centres in the routed layout of r12, unchanged in
+r17, from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -420,13 +422,13 @@ the top and 1% inside a tile, because their drops add.
      - measured
    * - ``farsund_det``
      - 2%
-     - 1.87% on ``VDD``, 1.91% on ``VSS`` (r12)
+     - 1.87% on ``VDD``, 1.91% on ``VSS`` (r17)
    * - ``det_tile``, with ideal supplies at its M6 pins
      - 1%
-     - 0.16% (1.0 mV) (r12)
+     - 0.16% (1.0 mV) (r17)
    * - both, added by the own check
      - 3%
-     - 2.07% (r12)
+     - 2.07% (r17)
 
 Sign-off's power analysis runs in the functional mode at SS with the activity
 of the testbench's workload run, in which all four sequencer positions are
@@ -446,11 +448,11 @@ In the split of the top's figure below, the sixteen tiles are taken at
 =========================================== ========================= =====
 figure                                      value                     run
 =========================================== ========================= =====
-``farsund_det`` on the workload, in all     140.4 mW (estimate)       r14
-the SRAMs, Liberty power and allowance      62.4 + 52 = 114.4 mW      r14
-the sixteen tiles                           16 x 0.92 = 14.7 mW       r14
-the top's own logic                         about 11.3 mW             r14
-``det_tile`` on its own workload            0.92 mW                   r14
+``farsund_det`` on the workload, in all     140.6 mW (estimate)       r17
+the SRAMs, Liberty power and allowance      62.4 + 52 = 114.4 mW      r17
+the sixteen tiles                           16 x 0.92 = 14.7 mW       r17
+the top's own logic                         11.5 mW                   r17
+``det_tile`` on its own workload            0.92 mW                   r17
 =========================================== ========================= =====
 
 The SRAM views carry no power of a real array, so every figure that includes
@@ -463,15 +465,15 @@ Every register is a scan flop, and the block has 96 chains between
 ``scan_in[95:0]`` and ``scan_out[95:0]`` on the south edge
 (`Farsund-DET interface`, section Scan). No chain mixes clock domains or ends
 on the first stage of a synchronizer. The chain lengths come from the flow's
-chain reports of the r12 layouts.
+chain reports of the r17 layouts.
 
 ================================ ============ ======================= =============
 chains                           clock        flops                   where
 ================================ ============ ======================= =============
 5k to 5k + 3 (k = 0 to 15)       core_clk     398 each                tile k
 5k + 4 (k = 0 to 15)             core_clk     397 each                tile k
-80 to 93                         core_clk     390 each                top
-94                               core_clk     386                     top
+80 to 93                         core_clk     396 each                top
+94                               core_clk     384                     top
 95                               ring_clk     370                     top
 ================================ ============ ======================= =============
 
@@ -495,7 +497,7 @@ inverters is odd. The project's scan shift check traces each chain through the
 routed netlists of both levels, takes that parity from the trace and expects
 the pattern at ``scan_out`` inverted where it is odd (`Project checks`,
 section Notes). The pattern generator must take the same parity from the
-routed netlist. The check passed on the layouts of r12 with 96 chains
+routed netlist. The check passed on the layouts of r17 with 96 chains
 of 370 to 398 flops and 6,144 bits.
 
 Open caveats
@@ -511,18 +513,21 @@ and outline must take their place, and the figures that rest on them must
 then be taken again.
 
 **Crosstalk is not analysed.** The router's repair on global routes sharpens
-the edges of nets into or over the hardened tiles against coupling from their
-neighbours. At the top it added about 22,500 buffers and left setup at
--68 ps (r05), so it is turned off in the top's layout settings. No crosstalk
-delay or noise analysis is part of sign-off. Timing counts the coupling
-capacitance of the SPEF as load, but no delay change or glitch from switching
-neighbours.
+the edges of every net into or over a hardened block against coupling from
+its neighbours. At the top it treats about 16,700 nets, and in five trials for
+revision 1.1 it added 18,000 to 26,000 buffers and left setup at -16 to
+-266 ps at global route (r15), so it is turned off in the top's layout
+settings. The tile has no hardened block, and the repair is on there with
+nothing to do. No crosstalk delay or noise analysis is part of sign-off.
+Timing counts the coupling capacitance of the SPEF as load, but no delay
+change or glitch from switching neighbours.
 
-**Repeaters on the broadcast.** The repairs placed 11,339 repeaters at the
-top, 6,106 of them behind the 2,893 outputs of the broadcast registers, which
-drive x(i-1), the weights, y and x(i-2) to tiles in both rows (r12). A copy
-of those registers for each row of tiles would remove most of them. It is
-not done in the frozen design, because the slack holds.
+**Repeaters on the broadcast.** The repairs placed 11,817 repeaters at the
+top, 6,386 of them behind the 2,893 outputs of the broadcast registers, which
+drive x(i-1), the weights, y and x(i-2) to tiles in both rows (r17). Copies of
+those registers for each row of tiles would, from the floorplan, save only 8
+to 16% of an operand net's wire, about 600 repeaters, for about 440 more flops
+on an ungated clock, so they are not made.
 
 **Ring reset.** A ring reset can send one byte of 0x00 downstream, as the
 section Ports during and after a reset describes, and no test covers that
@@ -599,7 +604,7 @@ resolved and read. Integration must do the same, or read the shift mode with
 the gates' test enable free.
 
 The tile's slice report shows every one of the 1,979 slice registers within
-2 um of its site, the farthest at 1.242 um (r14).
+2 um of its site, the farthest at 1.242 um (r17).
 
 Reading the hand-off
 ~~~~~~~~~~~~~~~~~~~~
@@ -610,21 +615,24 @@ tile's Liberty for each of the sixteen instances, the SRAMs' Liberty of the
 kit and the hand-off SDC, at SS and FF in both modes. It then times the top's
 own Liberty against the same constraints, and the tile alone by its netlist
 and SPEF. It fails on a missing, empty or unreadable file, a cell without a
-model, a constraint that matches nothing, an endpoint left untimed or a
-loaded net without parasitics. ``make handoff-check-damaged`` runs it on
-three damaged copies of the folders (a tile Liberty taken away, a port
-renamed in the SDC, one net taken out of the SPEF), and each fails.
+model, a constraint that matches nothing, an endpoint left untimed, a
+loaded net without parasitics, or a negative slack in any view, the top's
+timing model included. ``make handoff-check-damaged`` runs it on four
+damaged copies of the folders (a tile Liberty taken away, a port renamed in
+the SDC, one net taken out of the SPEF, a symbol output budget raised by
+400 ps), and each fails. On the hand-off of release 1.0 the check fails on
+the top model's -1.38 ps at SS.
 ``make handoff-compare`` sets its figures beside sign-off's.
 
-Worst slack in ps from the release run r14, with sign-off's beside it:
+Worst slack in ps from the release run r17, with sign-off's beside it:
 
 =========================== ========= ========= =========== ===========
 check                       hand-off  sign-off  top's model  difference
 =========================== ========= ========= =========== ===========
-top, func, SS setup         +3.04     +3.04     -1.38       model -4.42
-top, func, FF hold          +10.87    +10.87    +13.97      see below
-top, shift, SS setup        +7514.83  +7514.83  +7518.07    model +3.24
-top, shift, FF hold         +10.87    +10.87    +13.97      see below
+top, func, SS setup         +31.09    +31.09    +43.88      see below
+top, func, FF hold          +9.91     +9.91     +14.21      see below
+top, shift, SS setup        +7535.38  +7535.38  +7511.15    model -24.23
+top, shift, FF hold         +9.91     +9.91     +14.21      see below
 tile, func, SS setup        +35.96    +35.96    n/a         0
 tile, func, FF hold         +9.28     +9.28     n/a         0
 tile, shift, SS setup       +5695.44  +5695.44  n/a         0
@@ -633,11 +641,10 @@ tile, shift, FF hold        +9.28     +9.28     n/a         0
 
 The netlist read from the hand-off agrees with sign-off within 0.01 ps on
 every figure. The top's model covers only the paths through its ports, so
-its hold figure is to be set beside the port paths of the netlist, whose
-worst hold is +14.73 ps at FF: the model reads them 0.76 ps worse. Its setup
-on ``sym_ready`` at SS reads 4.42 ps worse than the netlist, because the
-models are written on the layout flow's own extraction, which has about 5%
-more wire capacitance at the top. Both differences lie within 1% of the
-period (8.9 ps), and both are on the safe side. Written on sign-off's
-parasitics, the model read that path 5.9 ps better than the netlist, so the
-flow's extraction is kept for the models.
+its figures are to be set beside the port paths of the netlist, whose worst
+setup is +52.04 ps at SS and worst hold +15.89 ps at FF: the model reads them
+8.16 ps and 1.68 ps worse, because the models are written on the layout
+flow's own extraction, which has about 5% more wire capacitance at the top.
+Both differences lie within 1% of the period (8.9 ps) and are on the safe
+side. The shift mode's setup is a port path at 10 ns, where the model reads
+24.2 ps less of 7,535 ps.

@@ -143,3 +143,30 @@ estimates and ideal clocks. Area is standard-cell area.
      - as r12
      - 0 judged markers
      - tile 2,410, top 4,256
+   * - `r15 <r15_revision_trials.rst>`_
+     - farsund_det
+     - clock tree and global route trials of revision 1.1
+     - port clock kept as 1.0; crosstalk repair -16 to -266 at global route
+     - n/a
+     - n/a
+     - all trials within free tracks
+     - not run
+     - n/a
+   * - `r16 <r16_record.rst>`_
+     - both
+     - first release run of 1.1 (top failed record), then the top's record
+     - 0 (tile +36.0, top +31.1)
+     - 0
+     - tile +9.28, top +9.9
+     - as r12
+     - 0 judged markers
+     - tile 2,410, top 4,393
+   * - `r17 <r17_release.rst>`_
+     - both
+     - release 1.1 and hand-off, SIGNOFF PASS at both levels
+     - 0 (tile +36.0, top +31.1)
+     - 0
+     - tile +9.28, top +9.9
+     - as r12
+     - 0 judged markers
+     - tile 2,410, top 4,393
