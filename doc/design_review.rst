@@ -145,7 +145,7 @@ registers that tracks the reference register's and the router's crosstalk
 repair at the top. Neither met its aim in the trials of run r15, so both stay
 as in 1.0. Two more reviewers, each working alone from the requirements, the
 revision's plan, the interface and the record of run r12, showed the five
-faults below, duplicates merged. The release run named in the table is r16,
+faults below, duplicates merged. The release run named in the table is r17,
 that of revision 1.1.
 
 .. list-table::

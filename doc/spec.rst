@@ -326,7 +326,7 @@ outputs leave through 2:1 multiplexers whose select, the ``sym_ready``
 register, drives 80 of them. Their budget at SS:
 
 =============================== =========== ================
-stage                           budget (ps) r16 layout (ps)
+stage                           budget (ps) r17 layout (ps)
 =============================== =========== ================
 select register, clock to Q     60          58
 select tree, two stages         70          61
@@ -335,7 +335,7 @@ output buffer at the pin        50          46
 =============================== =========== ================
 
 That is 210 ps of the 311, and leaves room for a hold buffer or two where FF
-asks for them (29 ps each at SS in r16).
+asks for them (29 ps each at SS in r17).
 
 State of the design
 -------------------
