@@ -170,3 +170,12 @@ estimates and ideal clocks. Area is standard-cell area.
      - as r12
      - 0 judged markers
      - tile 2,410, top 4,393
+   * - `r18 <r18_release_1_0_rebuilt.rst>`_
+     - both
+     - release 1.0 (786bb46) rebuilt from a clean checkout, SIGNOFF PASS at both levels
+     - 0 (tile +36.0, top +3.0)
+     - 0
+     - tile +9.28, top +10.9
+     - as r12
+     - 0 judged markers
+     - tile 2,410, top 4,256

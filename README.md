@@ -31,8 +31,9 @@ reading check:
     SIGNOFF PASS det_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS farsund_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Commits after 94c3da9 change documents only. A clean checkout of 786bb46
-still builds release 1.0 with the same tools. Chip integration receives the
+Commits after 94c3da9 change documents and run records only. A clean
+checkout of 786bb46 still builds release 1.0 and signs it off with the same
+tools, to the same layouts as r14 (run r18). Chip integration receives the
 folders that `make handoff` writes to `build/handoff/farsund_det` and
 `build/handoff/det_tile`, described with the rest of what the integrator
 needs in `doc/integration.rst`.
