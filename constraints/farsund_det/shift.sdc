@@ -25,6 +25,13 @@ set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
 
+# transitions
+# The SRAMs' Liberty tables (setup, hold, delay and power) reach 227 ps of input transition, and their Liberty
+# gives an input pin no limit, which the timer then leaves unchecked. The timer takes a transition limit on a
+# design, a port or a clock, not on a pin or on the instances of a cell, so the limit is the design's. It also
+# holds the standard cells' inputs to 227 ps, under their own 320 ps, and the tiles' inputs.
+set_max_transition 227 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # ports of the core domain, with every scan chain but 95
