@@ -10,7 +10,11 @@ set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 10 [all_outputs]
+# Each output drives its wire up a channel of the top to a buffer in the spine's first row, up to 13.5 fF at
+# sign-off's extraction, and the top holds every pin, these included, to 227 ps of transition. So the outputs
+# are timed and repaired with 15 fF and held to 227 ps here.
+set_load 15 [all_outputs]
+set_max_transition 227 [all_outputs]
 
 # derates
 set_timing_derate -early -cell_delay 0.95
