@@ -272,7 +272,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # repairs
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -skip_vt_swap
 if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin 0

@@ -25,10 +25,10 @@ proc misses {} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     unset_case_analysis [get_ports scan_en]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    set_case_analysis 0 [get_ports scan_en]
-    set hold [expr {min($hold, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
         + [sta::max_fanout_violation_count]}]
+    set_case_analysis 0 [get_ports scan_en]
+    set hold [expr {min($hold, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
     list $setup $hold $electrical
 }
 
@@ -49,7 +49,9 @@ if {$setup < $setup_margin || ($hold_corner && $hold < $hold_margin) || $electri
     remove_fillers
     global_route -start_incremental
 
+    unset_case_analysis [get_ports scan_en]
     repair_design
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
     if {[sta::worst_slack_cmd max] < 0} {
         repair_timing -setup -setup_margin $setup_margin

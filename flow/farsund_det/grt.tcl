@@ -22,7 +22,9 @@ global_route -congestion_report_file [file join $out_dir congestion.rpt] -verbos
 # repairs on the routed wires, then the routes of what they changed
 # hold is repaired once with scan_en free, so that the chain hops from QN to SI hold in the shift mode too.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -skip_vt_swap
 set hold_margin 5
 unset_case_analysis [get_ports scan_en]

@@ -49,8 +49,12 @@ buffer_bare_ports BUFx4_ASAP7_75t_L
 global_connect
 
 # electrical repair, with buffer trees on the reset, scan_en and sym_ready
+# Both modes hold scan_en constant, and the repair passes over a constant net, so scan_en is freed for each repair
+# of this level: its tree then meets the transition limit too, which sign-off checks in both modes.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # setup repair at SS on placement wires
 repair_timing -setup -setup_margin 0
@@ -74,7 +78,9 @@ global_connect
 
 # The moves of detailed placement leave a few slews just over their limit, so the repair runs once more.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 
