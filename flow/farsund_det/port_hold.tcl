@@ -4,21 +4,27 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock M4-M7
 source flow/farsund_det/extract.tcl
 
-# hold buffers behind sym_ready, trimmed at FF alone
-# With both corners loaded, the port budgets count from another register than at FF alone, and the repairs left the
-# path from sym_ready to its register some 45 ps above the hold target of 5 ps, in buffers that cost about 2.3 times
-# their FF delay in setup at SS. Buffers nearest the register go while the hold slack that they leave here stays at
-# 28 ps. Sign-off picks its reference apart from this session too, and read this path 13.4 ps below it when the
-# trim went down to 15 ps.
-set hold_keep 28.0
-set hold_target 5.0
+# hold buffers on the symbol port, trimmed at FF alone
+# The repairs count the port budgets from another register than sign-off and the flat check, and pad both sides of
+# the symbol port with hold buffers that cost about 2.3 times their FF delay in setup at SS. Buffers go while the
+# hold slack that they leave in this session stays at the figure given for each side. On the 1.2 layout, with the
+# same buffers in place:
+# - from sym_ready to its register this session read 28.8 ps, sign-off 8.5 ps and the flat check 3.5 ps, so the
+#   path keeps 41 ps here;
+# - into the symbol outputs this session read 8.7 ps, the flat check 40.9 ps and an OpenROAD session on sign-off's
+#   FF parasitics 63.7 ps, since the layout tool times an output's minimum delay from a register that reaches the
+#   clock about 50 ps later than sign-off's reference. The outputs keep -12 ps here, which is 20 ps in the flat
+#   check's reading and over 40 ps in sign-off's.
+set ready_keep 41.0
+set output_keep -12.0
 extract_wires [file join $out_dir port_hold.spef]
 
-proc ready_path {} {
+# slack of the worst hold path through the given options, and the hold buffers on it with their delays
+proc hold_path {args} {
     with_output_to_variable text {
-        report_checks -from [get_ports sym_ready] -path_delay min -digits 2 -fields {cap slew fanout}
+        report_checks {*}$args -path_delay min -digits 2 -fields {cap slew fanout}
     }
-    if {![regexp {([-0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} { error "no hold path from sym_ready" }
+    if {![regexp {([-0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} { error "no hold path for $args" }
     set buffers {}
     foreach line [split $text \n] {
         if {[regexp {^\s*\d+\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+[v^]\s+(hold\d+)/Y\s} $line -> delay name]} {
@@ -28,18 +34,45 @@ proc ready_path {} {
     list $slack $buffers
 }
 
-lassign [ready_path] slack buffers
-set report [open [file join $out_dir eco.rpt] a]
-puts $report "corners: FF, the path from sym_ready"
-puts $report [format "routed      hold %7.1f ps  hold buffers %d" $slack [llength $buffers]]
-set removed {}
-set left $slack
-foreach item [lreverse $buffers] {
-    lassign $item name delay
-    if {$left - $delay < $hold_keep} break
-    lappend removed $name
-    set left [expr {$left - $delay}]
+# the buffers nearest the end go while the slack that they leave stays at the keep
+proc trim {slack buffers keep} {
+    set removed {}
+    set left $slack
+    foreach item [lreverse $buffers] {
+        lassign $item name delay
+        if {$left - $delay < $keep} break
+        lappend removed $name
+        set left [expr {$left - $delay}]
+    }
+    list $removed $left
 }
+
+set outputs [lsort -dictionary [lmap port [get_ports {sym_valid sym_data[*] sym_beat[*] sym_tag[*]}] {get_full_name $port}]]
+proc output_paths {} {
+    set worst ""
+    set count 0
+    foreach port $::outputs {
+        lassign [hold_path -to [get_ports $port]] slack buffers
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+        incr count [llength $buffers]
+    }
+    list $worst $count
+}
+
+set report [open [file join $out_dir eco.rpt] a]
+puts $report "corners: FF, the symbol port"
+lassign [hold_path -from [get_ports sym_ready]] ready_slack ready_buffers
+lassign [output_paths] output_slack output_count
+puts $report [format "routed      hold from sym_ready %7.1f ps, %d hold buffers; into the outputs %7.1f ps, %d hold buffers" \
+    $ready_slack [llength $ready_buffers] $output_slack $output_count]
+
+lassign [trim $ready_slack $ready_buffers $ready_keep] removed
+foreach port $outputs {
+    lassign [hold_path -to [get_ports $port]] slack buffers
+    lassign [trim $slack $buffers $output_keep] gone
+    lappend removed {*}$gone
+}
+set removed [lsort -unique $removed]
 
 if {[llength $removed]} {
     remove_fillers
@@ -66,7 +99,8 @@ if {[llength $removed]} {
     global_connect
     check_placement -verbose
     extract_wires [file join $out_dir port_hold.spef]
-    lassign [ready_path] slack buffers
+    lassign [hold_path -from [get_ports sym_ready]] ready_slack ready_buffers
+    lassign [output_paths] output_slack output_count
 
     set violations 0
     set drc [open [file join $out_dir port_hold_drc.rpt]]
@@ -74,10 +108,13 @@ if {[llength $removed]} {
         if {[string match *bbox* $line]} { incr violations }
     }
     close $drc
-    puts $report [format "trimmed     hold %7.1f ps  hold buffers %d  (%d removed, %d router violations)" $slack \
-        [llength $buffers] [llength $removed] $violations]
+    puts $report [format "trimmed     hold from sym_ready %7.1f ps, %d hold buffers; into the outputs %7.1f ps, %d hold buffers (%d removed, %d router violations)" \
+        $ready_slack [llength $ready_buffers] $output_slack $output_count [llength $removed] $violations]
     if {$violations} { error "$violations router violations are left after the trim" }
-    if {$slack < $hold_target} { error "hold from sym_ready is $slack ps after the trim, under the target" }
+    # the new routes may move a path by a few ps, but no further
+    if {$ready_slack < $ready_keep - 5.0 || $output_slack < $output_keep - 5.0} {
+        error "the trim left hold on the symbol port more than 5 ps under its keep"
+    }
 } else {
     puts $report "nothing to trim"
 }
