@@ -124,3 +124,14 @@ report-port-window: $(TOP_DIR)/$(WINDOW_STAGE)/$(TOP_NAME).odb $(TOP_SRAM_FF_LIB
 	        || { tail -5 $(CHECK_DIR)/port_window_$(WINDOW_STAGE)_$$corner.log; exit 1; }; \
 	    cat $(CHECK_DIR)/port_window_$(WINDOW_STAGE)_$$corner.rpt; \
 	done
+
+# worst input transition of the top's pins at SS by class (macros, tiles, standard cells), on sign-off's SS
+# parasitics; a report and no check
+.PHONY: report-pin-transitions
+report-pin-transitions: $(TOP_DIR)/final/$(TOP_NAME).odb
+	mkdir -p $(CHECK_DIR)
+	$(call top_env,final,$<) CORNER=ss CLOCK_TREE_BUILT=1 SPEF=build/signoff/farsund_det/parasitics/SS.spef \
+	    REPORT_OUT=$(CHECK_DIR)/pin_transitions.rpt \
+	    $(PNR_RUN) -log $(CHECK_DIR)/pin_transitions.log scripts/pin_transitions.tcl > /dev/null \
+	    || { tail -5 $(CHECK_DIR)/pin_transitions.log; exit 1; }
+	cat $(CHECK_DIR)/pin_transitions.rpt
