@@ -339,6 +339,21 @@ the top's and the tile's clock trees, and the earliest arrival at a tile input
 is taken as 15 ps (`Farsund-DET specification`, section Port budgets). The
 tile's hand-off constraints carry these budgets.
 
+Transitions
+~~~~~~~~~~~
+
+The SRAMs' Liberty tables reach 227 ps of input transition and set no limit
+on an input pin, so both modes of the top's constraints, and the hand-off
+constraints made from them, hold every pin of the block to 227 ps with
+``set_max_transition 227 [current_design]`` (`Farsund-DET specification`,
+section SRAM input transitions). A timer that reads the hand-off SDC applies
+it to the standard cells', the tiles' and the SRAMs' pins alike, and to the
+ports. The tile's constraints time its outputs with 15 fF and hold them to
+227 ps, since each tile output drives a wire up a channel of the top, at
+most 13.5 fF at sign-off's extraction. A chip that instantiates the tile on
+its own must keep an output's load within 15 fF, or buffer it, to stay
+within 227 ps.
+
 Pins and layers
 ---------------
 

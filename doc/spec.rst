@@ -264,7 +264,13 @@ so that Gram macro pair m, which holds rows 4m to 4m+3, lies in the spine
 under columns 2m and 2m+1, the four tiles that read it. The two macros of a
 pair face each other's pin edge across a 21.6 um strip that holds the bank
 select and the macro output registers. The west iterate copy stands between
-pairs 0 and 1, and the east copy between pairs 2 and 3. The column pitch is the largest whole number of M5 pitches (0.432 um) within
+pairs 0 and 1, and the east copy between pairs 2 and 3. Registers that
+write the same word into macros at both ends of the spine stand in 6 um
+strips midway between their outermost macro pins, fenced there at global
+placement: the Gram write data (``u_gram_store.even_data`` and
+``odd_data``) at 282.7 to 288.7 um, the MF write data and address at 264.2
+to 270.2 um, and the iterate write data and address at 290.1 to 296.1 um.
+No macro is then more than half the span from the register that writes it. The column pitch is the largest whole number of M5 pitches (0.432 um) within
 a tile and 12 um, so the tiles' spine-edge pins stand on M5 tracks, and the
 channels between tiles (11.772 um) carry each tile's operand bus from the spine to its west
 edge and its results back.
@@ -336,6 +342,30 @@ output buffer at the pin        50          46
 
 That is 210 ps of the 311, and leaves room for a hold buffer or two where FF
 asks for them (29 ps each at SS in r17).
+
+SRAM input transitions
+----------------------
+
+The SRAMs' Liberty views characterize every input arc (setup, hold, clock
+to output and internal power) for input transitions from 9 to 227 ps, and
+their library's default maximum transition is 0.227 ns. They set no limit on
+an input pin, and the timer applies a library's default to outputs only, so
+nothing held the inputs: on the 1.1 layout 568 of the 2,996 macro input pins
+were above 227 ps at SS, up to 775 ps, and every setup and hold figure on
+them was read off a table beyond its range. The limit at every macro input
+is therefore 227 ps, the top of the tables, in both modes and at every
+corner.
+
+The constraints of both modes carry it as ``set_max_transition 227
+[current_design]``. That is the narrowest form the timer takes, since its
+transition limits name a design, a port or a clock, not a pin or the
+instances of a cell. It also holds the standard cells' pins, whose Liberty
+allows 320 ps, and the tiles' pins at the top to 227 ps. Sign-off's
+electrical check reads the limit from the constraints and is the check of
+these pins; the layout's repairs see it from placement on. Both modes hold
+``scan_en`` constant, and a repair passes over a constant net, so the
+layout frees ``scan_en`` for each of its repairs of transition, and its tree
+is held to the limit too.
 
 State of the design
 -------------------
