@@ -15,8 +15,11 @@ levels from a clean checkout and signed them off (SIGNOFF PASS at both), and
 its layouts are equal to those of the tile's r07 and the top's r11. Run r14,
 the release run of 1.0, gave the same layouts byte for byte. Run r17 is the
 release run of revision 1.1, whose tile is that of 1.0 and whose top was laid
-out anew for the register at ``sym_ready``. The table gives revision 1.1. Figures that
-rest on the SRAM views are estimates (see Open caveats).
+out anew for the register at ``sym_ready``. Run r22 is the release run of
+revision 1.2, which holds every pin to 227 ps of transition and whose tile and
+top were both laid out anew; its layouts are those of runs r20 (tile) and r21
+(top), byte for byte. The table gives revision 1.2. Figures that rest on the
+SRAM views are estimates (see Open caveats).
 
 .. list-table::
    :header-rows: 1
@@ -32,27 +35,27 @@ rest on the SRAM views are estimates (see Open caveats).
      - 58.212 x 69.120 um
      - r12
    * - setup slack at SS
-     - +31.1 ps top, +36.0 ps tile
-     - r17
+     - +64.2 ps top, +38.9 ps tile
+     - r22
    * - hold slack at FF
-     - +9.9 ps top, +9.28 ps tile
-     - r17
+     - +10.4 ps top, +9.84 ps tile
+     - r22
    * - flat timing of both levels (own check)
-     - +24.6 ps setup, +9.7 ps hold
-     - r17
+     - +30.5 ps setup, +10.4 ps hold
+     - r22
    * - throughput on the workload
      - one vector per 24 core cycles (46.9 M vectors per second)
-     - r17
+     - r22
    * - cells
-     - 30,762 in the spine, 19,200 in each tile
-     - r17
+     - 33,917 in the spine, 18,551 in each tile
+     - r22
    * - power on the workload at SS
-     - 140.6 mW (estimate), of it 114.4 mW in the SRAMs, 14.7 mW in the
-       tiles and 11.5 mW in the top's own logic
-     - r17
+     - 141.2 mW (estimate), of it 114.4 mW in the SRAMs, 15.3 mW in the
+       tiles and 11.6 mW in the top's own logic
+     - r22
    * - static IR drop
-     - 1.91% top, 0.16% tile (estimate)
-     - r17
+     - 1.90% top, 0.20% tile (estimate)
+     - r22
 
 On the SoC
 ----------
@@ -132,9 +135,9 @@ beyond it is not covered.
 both ways along the spine to a tap at each column pair, which also feeds the
 clock pins of the four tiles beside it. ``ring_clk`` has its own small tree
 at the ring node. At SS the mean latency of ``core_clk`` at the top's
-registers is 452.8 ps with 74.2 ps of skew, and the registers on port paths
-lie within 43.4 ps of their mean, against sign-off's bound of 44.45 ps (r17).
-The tile's own tree adds 169.6 ps with 7.6 ps of skew (r17). The Liberty views carry these latencies.
+registers is 418.7 ps with 74.4 ps of skew, and the registers on port paths
+lie within 34.3 ps of their mean, against sign-off's bound of 44.45 ps (r22).
+The tile's own tree adds 161.0 ps with 7.4 ps of skew (r22). The Liberty views carry these latencies.
 
 The only crossing between the clocks is the weight fetch, a four-phase
 handshake with two-flop synchronizers and a snapshot that is held stable while
@@ -362,7 +365,7 @@ enter on the west edge, results leave on the east edge, both centred on the
 spine, and the scan, ring, clock and reset pins stand on the south edge in
 the channels (`Farsund-DET specification`, section Top floorplan). The
 positions below are pin centres in the routed layout of r12, unchanged in
-r17, from the die's lower left corner.
+r17 and r22, from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -437,13 +440,13 @@ the top and 1% inside a tile, because their drops add.
      - measured
    * - ``farsund_det``
      - 2%
-     - 1.87% on ``VDD``, 1.91% on ``VSS`` (r17)
+     - 1.87% on ``VDD``, 1.90% on ``VSS`` (r22)
    * - ``det_tile``, with ideal supplies at its M6 pins
      - 1%
-     - 0.16% (1.0 mV) (r17)
+     - 0.20% (1.2 mV) (r22)
    * - both, added by the own check
      - 3%
-     - 2.07% (r17)
+     - 2.10% (r22)
 
 Sign-off's power analysis runs in the functional mode at SS with the activity
 of the testbench's workload run, in which all four sequencer positions are
@@ -458,16 +461,16 @@ macro                     count  assumed      in all
 ========================= ====== ============ ===========
 
 In the split of the top's figure below, the sixteen tiles are taken at
-0.92 mW each, and the top's own logic is the rest.
+0.954 mW each, and the top's own logic is the rest.
 
 =========================================== ========================= =====
 figure                                      value                     run
 =========================================== ========================= =====
-``farsund_det`` on the workload, in all     140.6 mW (estimate)       r17
-the SRAMs, Liberty power and allowance      62.4 + 52 = 114.4 mW      r17
-the sixteen tiles                           16 x 0.92 = 14.7 mW       r17
-the top's own logic                         11.5 mW                   r17
-``det_tile`` on its own workload            0.92 mW                   r17
+``farsund_det`` on the workload, in all     141.2 mW (estimate)       r22
+the SRAMs, Liberty power and allowance      62.4 + 52 = 114.4 mW      r22
+the sixteen tiles                           16 x 0.954 = 15.3 mW      r22
+the top's own logic                         11.6 mW                   r22
+``det_tile`` on its own workload            0.954 mW                  r22
 =========================================== ========================= =====
 
 The SRAM views carry no power of a real array, so every figure that includes
@@ -480,7 +483,7 @@ Every register is a scan flop, and the block has 96 chains between
 ``scan_in[95:0]`` and ``scan_out[95:0]`` on the south edge
 (`Farsund-DET interface`, section Scan). No chain mixes clock domains or ends
 on the first stage of a synchronizer. The chain lengths come from the flow's
-chain reports of the r17 layouts.
+chain reports of the r22 layouts.
 
 ================================ ============ ======================= =============
 chains                           clock        flops                   where
@@ -512,7 +515,7 @@ inverters is odd. The project's scan shift check traces each chain through the
 routed netlists of both levels, takes that parity from the trace and expects
 the pattern at ``scan_out`` inverted where it is odd (`Project checks`,
 section Notes). The pattern generator must take the same parity from the
-routed netlist. The check passed on the layouts of r17 with 96 chains
+routed netlist. The check passed on the layouts of r22 with 96 chains
 of 370 to 398 flops and 6,144 bits.
 
 Open caveats
@@ -537,9 +540,9 @@ nothing to do. No crosstalk delay or noise analysis is part of sign-off.
 Timing counts the coupling capacitance of the SPEF as load, but no delay
 change or glitch from switching neighbours.
 
-**Repeaters on the broadcast.** The repairs placed 11,817 repeaters at the
-top, 6,386 of them behind the 2,893 outputs of the broadcast registers, which
-drive x(i-1), the weights, y and x(i-2) to tiles in both rows (r17). Copies of
+**Repeaters on the broadcast.** The repairs placed 15,762 repeaters at the
+top, 7,772 of them behind the 2,893 outputs of the broadcast registers, which
+drive x(i-1), the weights, y and x(i-2) to tiles in both rows (r22). Copies of
 those registers for each row of tiles would, from the floorplan, save only 8
 to 16% of an operand net's wire, about 600 repeaters, for about 440 more flops
 on an ungated clock, so they are not made.
@@ -619,7 +622,7 @@ resolved and read. Integration must do the same, or read the shift mode with
 the gates' test enable free.
 
 The tile's slice report shows every one of the 1,979 slice registers within
-2 um of its site, the farthest at 1.242 um (r17).
+2 um of its site, the farthest at 1.134 um (r22).
 
 Reading the hand-off
 ~~~~~~~~~~~~~~~~~~~~
@@ -639,27 +642,27 @@ the SDC, one net taken out of the SPEF, a symbol output budget raised by
 the top model's -1.38 ps at SS.
 ``make handoff-compare`` sets its figures beside sign-off's.
 
-Worst slack in ps from the release run r17, with sign-off's beside it:
+Worst slack in ps from the release run r22, with sign-off's beside it:
 
 =========================== ========= ========= =========== ===========
 check                       hand-off  sign-off  top's model  difference
 =========================== ========= ========= =========== ===========
-top, func, SS setup         +31.09    +31.09    +43.88      see below
-top, func, FF hold          +9.91     +9.91     +14.21      see below
-top, shift, SS setup        +7535.38  +7535.38  +7511.15    model -24.23
-top, shift, FF hold         +9.91     +9.91     +14.21      see below
-tile, func, SS setup        +35.96    +35.96    n/a         0
-tile, func, FF hold         +9.28     +9.28     n/a         0
-tile, shift, SS setup       +5695.44  +5695.44  n/a         0
-tile, shift, FF hold        +9.28     +9.28     n/a         0
+top, func, SS setup         +64.23    +64.23    +60.81      see below
+top, func, FF hold          +10.44    +10.44    +16.65      see below
+top, shift, SS setup        +7496.91  +7496.91  +7501.78    model +4.87
+top, shift, FF hold         +10.44    +10.44    +16.65      see below
+tile, func, SS setup        +38.92    +38.92    n/a         0
+tile, func, FF hold         +9.84     +9.84     n/a         0
+tile, shift, SS setup       +5716.59  +5716.59  n/a         0
+tile, shift, FF hold        +9.84     +9.84     n/a         0
 =========================== ========= ========= =========== ===========
 
 The netlist read from the hand-off agrees with sign-off within 0.01 ps on
 every figure. The top's model covers only the paths through its ports, so
 its figures are to be set beside the port paths of the netlist, whose worst
-setup is +52.04 ps at SS and worst hold +15.89 ps at FF: the model reads them
-8.16 ps and 1.68 ps worse, because the models are written on the layout
-flow's own extraction, which has about 5% more wire capacitance at the top.
-Both differences lie within 1% of the period (8.9 ps) and are on the safe
-side. The shift mode's setup is a port path at 10 ns, where the model reads
-24.2 ps less of 7,535 ps.
+setup is +64.23 ps at SS and worst hold +14.98 ps at FF: the model reads the
+setup 3.42 ps worse and the hold 1.67 ps better, because the models are
+written on the layout flow's own extraction, which differs from sign-off's
+at the top. The hold difference is on the unsafe side; both lie within 1% of
+the period (8.9 ps). The shift mode's setup is a port path at 10 ns, where
+the model reads 4.87 ps more of 7,497 ps, also on the unsafe side.

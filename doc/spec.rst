@@ -367,6 +367,12 @@ these pins; the layout's repairs see it from placement on. Both modes hold
 layout frees ``scan_en`` for each of its repairs of transition, and its tree
 is held to the limit too.
 
+The tile's outputs drive wires up the channels to buffers in the spine's
+first row, up to 13.5 fF at sign-off's extraction of the 1.2 layout, from
+output buffers that the tile's layout had sized for the 10 fF of its
+constraints; two of them read 227.4 and 235.5 ps at the top. The tile's
+constraints therefore time its outputs with 15 fF and hold them to 227 ps.
+
 State of the design
 -------------------
 
@@ -376,4 +382,8 @@ queue entry that go with it (the top's worst setup paths in 1.0 ran from
 ``sym_ready`` through the load enables of the symbol registers). The
 outlines are fixed: the tile is 58.212 x 69.120 um and the die is 571.428 x
 212.760 um, and both are held as goals on the die area in each level's
-limits. Later changes to either go through an ECO.
+limits. Later changes to either go through an ECO. Revision 1.2 keeps the
+RTL of 1.1 and changes the constraints and the layout: the transition limit
+of 227 ps with the tile's outputs timed at 15 fF (section SRAM input
+transitions), and the write registers midway between their SRAMs (section
+Top floorplan).

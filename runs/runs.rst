@@ -179,3 +179,30 @@ estimates and ideal clocks. Area is standard-cell area.
      - as r12
      - 0 judged markers
      - tile 2,410, top 4,256
+   * - `r19 <r19_transition_trials.rst>`_
+     - top
+     - the 227 ps limit on the 1.1 layout (electrical fails on 654 pins), then five trials of the 1.2 flow
+     - trial 4: 0 (top +64.2)
+     - 0
+     - trial 4: top +8.5
+     - 1,245 tracks over the adjusted capacity, all within free tracks
+     - not run
+     - top 4,639
+   * - `r20 <r20_record.rst>`_
+     - both
+     - first sign-off of the 1.2 layouts, with the record; flat check +14.4/+3.5 ps
+     - 0 (tile +38.9, top +64.2)
+     - 0
+     - tile +9.84, top +8.5
+     - as r19
+     - 0 judged markers
+     - tile 2,374, top 4,645
+   * - `r21 <r21_record.rst>`_
+     - top
+     - the top's record after the symbol port trim, own checks, hand-off
+     - 0 (top +64.2)
+     - 0
+     - top +10.4
+     - as r19
+     - 0 judged markers
+     - top 4,639
