@@ -206,3 +206,12 @@ estimates and ideal clocks. Area is standard-cell area.
      - as r19
      - 0 judged markers
      - top 4,639
+   * - `r22 <r22_release.rst>`_
+     - both
+     - release 1.2 and hand-off, SIGNOFF PASS at both levels
+     - 0 (tile +38.9, top +64.2)
+     - 0
+     - tile +9.84, top +10.4
+     - as r19
+     - 0 judged markers
+     - tile 2,374, top 4,639

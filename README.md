@@ -161,7 +161,7 @@ Open items and known weaknesses:
   about 440 more flops on an ungated clock, and no measured figure was made.
 - Layers of their own for the long write buses and repeaters placed by hand
   at the SRAMs' pin edges were not tried in 1.2: with the registers midway
-  the repairs keep every SRAM input within 212.6 ps (r19).
+  the repairs keep every SRAM input within 212.6 ps (r22).
 - The SRAM figures are estimates, and the SRAMs are empty cells in the GDS.
 - A ring reset can send one byte of 0x00 downstream and so complete a frame
   that it cut (`doc/interface.rst`, section on resets). The integration
