@@ -52,9 +52,11 @@ RTL is that of 1.1. The layout changed at the causes that the paths showed
 (r19):
 
 - The registers that write the same word into SRAMs at both ends of the
-  spine (Gram write data, MF write data and address, iterate write data and
-  address) stood at one end, 440 um from the farthest Gram SRAMs. They are
-  now fenced into strips midway between their outermost SRAM pins.
+  spine stood away from its middle: the Gram write data at the west end,
+  440 um from the farthest Gram SRAMs, and the MF write data beside the west
+  MF file, 280 um from the east one. They, and the iterate write data and
+  address, are now fenced into strips midway between their outermost SRAM
+  pins.
 - Both modes hold `scan_en` constant and the repairs passed over its tree.
   It is now freed for every repair of transition.
 - Tile outputs drive a wire up a channel, up to 13.5 fF; the tile's
