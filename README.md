@@ -33,8 +33,10 @@ passed its reading check, its damaged copies and its comparison:
     SIGNOFF PASS farsund_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Commits after 13dbcae change documents and run records only. Releases 1.1
-and 1.0 stay buildable from their commits with the installed tools (run r18
-rebuilt 1.0 to r14's layouts byte for byte). Chip integration receives the
+and 1.0 stay buildable from their commits with the installed tools: run r18
+rebuilt 1.0 to r14's layouts byte for byte, and run r19 rebuilt the 1.1
+layout from 99babcd, whose flow and sources are those of 94c3da9, to r17's
+30,762 cells; r19 ran only sign-off's electrical check on it. Chip integration receives the
 folders that `make handoff` writes to `build/handoff/farsund_det` and
 `build/handoff/det_tile`, described with the rest of what the integrator
 needs in `doc/integration.rst`.
