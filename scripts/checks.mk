@@ -135,3 +135,16 @@ report-pin-transitions: $(TOP_DIR)/final/$(TOP_NAME).odb
 	    $(PNR_RUN) -log $(CHECK_DIR)/pin_transitions.log scripts/pin_transitions.tcl > /dev/null \
 	    || { tail -5 $(CHECK_DIR)/pin_transitions.log; exit 1; }
 	cat $(CHECK_DIR)/pin_transitions.rpt
+
+# hold buffers of both levels by the pins that they feed, at a stage (HOLD_STAGE, final by default); a report and
+# no check
+HOLD_STAGE ?= final
+.PHONY: report-hold-buffers
+report-hold-buffers: $(TILE_DIR)/$(HOLD_STAGE)/$(TILE).odb $(TOP_DIR)/$(HOLD_STAGE)/$(TOP_NAME).odb
+	mkdir -p $(CHECK_DIR)
+	for level in $(TILE) $(TOP_NAME); do \
+	    DESIGN_IN=build/$$level/$(HOLD_STAGE)/$$level.odb REPORT_OUT=$(CHECK_DIR)/hold_buffers_$${level}_$(HOLD_STAGE).rpt \
+	        $(PNR_RUN) -log $(CHECK_DIR)/hold_buffers_$${level}_$(HOLD_STAGE).log scripts/hold_buffers.tcl > /dev/null \
+	        || { tail -5 $(CHECK_DIR)/hold_buffers_$${level}_$(HOLD_STAGE).log; exit 1; }; \
+	    cat $(CHECK_DIR)/hold_buffers_$${level}_$(HOLD_STAGE).rpt; \
+	done
