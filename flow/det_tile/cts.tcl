@@ -25,6 +25,10 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# chains in tree order
+source flow/common/scan_order.tcl
+estimate_parasitics -placement
+
 # repairs
 repair_design
 repair_timing -setup -setup_margin 0 -skip_vt_swap
