@@ -25,22 +25,33 @@ set_timing_derate -late -net_delay 1.05
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# operand inputs, reset and scan inputs
+# operand inputs and reset
 # each comes from a register of the top and its wire across the channel, which take 40% of the period. The earliest
-# arrival is taken as 15 ps, about half the clock-to-output of the top's scan flop at FF, which leaves the rest for
-# skew between the two clock trees.
+# arrival is what the top delivers at FF against the mean clock of the tile's registers (flat timing of release
+# 1.2: row data from 34 ps, broadcast operands from 50 ps, reset from 77 ps), less 10 ps for skew between the two
+# clock trees.
 set port_share [expr {0.40 * $core_period}]
-set port_hold 15
-set data_inputs [get_ports {row_data[*] bcast_* core_rst_n scan_in[*]}]
-set_input_delay {*}$outside -max $port_share $data_inputs
-set_input_delay {*}$outside -min $port_hold $data_inputs
+set row_hold 24
+set operand_hold 40
+set row_inputs [get_ports {row_data[*]}]
+set operand_inputs [get_ports {bcast_* core_rst_n}]
+set_input_delay {*}$outside -max $port_share [concat $row_inputs $operand_inputs]
+set_input_delay {*}$outside -min $row_hold $row_inputs
+set_input_delay {*}$outside -min $operand_hold $operand_inputs
+
+# scan inputs
+# the top's scan_in ports reach these pins through wire alone, so their earliest arrival stays at 15 ps.
+set scan_hold 15
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $port_share $scan_inputs
+set_input_delay {*}$outside -min $scan_hold $scan_inputs
 
 # tile index
 # tile_index is a strap that the top ties to the tile's number. It never switches, but it is registered at the pin
 # like the operands and gets their budget, so that the pin register's path has a bound.
 set strap_inputs [get_ports {tile_index[*]}]
 set_input_delay {*}$outside -max $port_share $strap_inputs
-set_input_delay {*}$outside -min $port_hold $strap_inputs
+set_input_delay {*}$outside -min $operand_hold $strap_inputs
 
 # results and scan outputs
 set data_outputs [get_ports {res_data[*] res_valid scan_out[*]}]
