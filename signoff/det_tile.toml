@@ -15,7 +15,36 @@ name = "shift"
 sdc = ["constraints/det_tile/shift.sdc"]
 
 # every input goes to a pin register and every output leaves one, so the top's launch register and
-# its wire take 40% of the period on each side (the derivation is in the specification)
+# its wire take 40% of the period on each side; the earliest arrivals are what the top delivers at FF, less
+# a share for skew between the two trees (both derivations are in the specification)
+[[timing.port]]
+name = ["row_data*"]
+modes = ["func"]
+input_ns = [0.024, 0.3556]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["bcast_*", "core_rst_n", "tile_index*"]
+modes = ["func"]
+input_ns = [0.040, 0.3556]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["row_data*"]
+modes = ["shift"]
+input_ns = [0.024, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["bcast_*", "core_rst_n", "tile_index*"]
+modes = ["shift"]
+input_ns = [0.040, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

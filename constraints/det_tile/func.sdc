@@ -40,8 +40,9 @@ set_input_delay {*}$outside -min $row_hold $row_inputs
 set_input_delay {*}$outside -min $operand_hold $operand_inputs
 
 # scan inputs
-# the top's scan_in ports reach these pins through wire alone, so their earliest arrival stays at 15 ps.
-set scan_hold 15
+# the top's scan_in ports reach these pins through an input buffer and a wire, from 7 ps at FF, so with the same
+# share for skew their earliest arrival is taken as 0.
+set scan_hold 0
 set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max $port_share $scan_inputs
 set_input_delay {*}$outside -min $scan_hold $scan_inputs

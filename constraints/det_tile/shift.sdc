@@ -35,7 +35,7 @@ set operand_inputs [get_ports {bcast_* core_rst_n}]
 set_input_delay {*}$outside -max $port_share [concat $row_inputs $operand_inputs]
 set_input_delay {*}$outside -min $row_hold $row_inputs
 set_input_delay {*}$outside -min $operand_hold $operand_inputs
-set scan_hold 15
+set scan_hold 0
 set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max $port_share $scan_inputs
 set_input_delay {*}$outside -min $scan_hold $scan_inputs
