@@ -6,9 +6,9 @@
 #   D       every end is a data input of a register
 #   SRAM    every end is an input of an SRAM macro
 #   port    every end is an output port
-#   other   anything else: inputs of logic gates or of hardened blocks, or ends of more than one kind
+#   other   anything else: inputs of hardened blocks or of logic gates, or ends of more than one kind
 # Each buffer is also followed backward through buffers and inverters to its driver, and counted under the
-# input port or the register output that drives it. The unit split names the first level of the hierarchy of the
+# input port, register, SRAM, hardened block or logic gate that drives it. The unit split names the first level of the hierarchy of the
 # ends, data and scan inputs together.
 read_db $::env(DESIGN_IN)
 set block [ord::get_db_block]
@@ -58,6 +58,8 @@ proc ends_of {inst} {
             set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "(own level)"}]
             if {[string match fake* [$master getName]]} {
                 lappend ends [list SRAM $unit]
+            } elseif {[$master isBlock]} {
+                lappend ends [list block $unit]
             } elseif {[$master isSequential] && $pin eq "SI"} {
                 lappend ends [list SI $unit]
             } elseif {[$master isSequential] && $pin eq "D"} {
@@ -83,7 +85,10 @@ proc source_of {inst} {
         }
         if {$driver eq ""} { return "none" }
         if {![is_repeater $driver]} {
-            return [expr {[[$driver getMaster] isSequential] ? "register" : "logic"}]
+            set master [$driver getMaster]
+            if {[string match fake* [$master getName]]} { return "SRAM" }
+            if {[$master isBlock]} { return "block" }
+            return [expr {[$master isSequential] ? "register" : "logic"}]
         }
         set net [input_net $driver]
     }
@@ -106,6 +111,11 @@ foreach inst [$block getInsts] {
         set class other
     }
     incr count($class)
+    if {$class eq "other"} {
+        set key [join $kinds +]
+        if {![info exists other_kinds($key)]} { set other_kinds($key) 0 }
+        incr other_kinds($key)
+    }
     # the unit of most of the ends
     set units {}
     foreach end $ends { dict incr units [lindex $end 1] }
@@ -128,6 +138,8 @@ puts $out "hold buffers of [$block getName] in $::env(DESIGN_IN)"
 puts $out [format "%-8s %8s" class buffers]
 foreach class $classes { puts $out [format "%-8s %8d" $class $count($class)] }
 puts $out [format "%-8s %8d" total $total]
+puts $out "\nother, by the kinds of pin that they feed (block: an input of a hardened block, other: of a logic gate)"
+foreach key [lsort [array names other_kinds]] { puts $out [format "%-24s %8d" $key $other_kinds($key)] }
 puts $out "\nby driver ahead of the buffer"
 puts $out [format "%-8s %-12s %8s" class driver buffers]
 foreach key [lsort [array names by_source]] {
