@@ -104,6 +104,7 @@ $(TOP_DIR)/place/$(TOP_NAME).odb: $(TOP_DIR)/stamps/place
 # clock trees, their balance against the tiles, and the repairs after them
 $(TOP_NAME)-cts: $(TOP_DIR)/cts/$(TOP_NAME).odb
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/place/$(TOP_NAME).odb flow/$(TOP_NAME)/cts.tcl flow/$(TOP_NAME)/clock_balance.tcl \
+                       flow/common/scan_order.tcl \
                        $(TOP_REPORTS) $(TOP_COMMON) FORCE
 	$(content_stamp)
 $(TOP_DIR)/cts/$(TOP_NAME).odb: $(TOP_DIR)/stamps/cts

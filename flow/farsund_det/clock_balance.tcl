@@ -4,30 +4,38 @@ proc centre {object} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# arrivals at SS, midway between the early and the late edge
-proc arrival {pin} {
-    with_output_to_variable text { report_arrival -scene ss -digits 3 $pin }
+# arrivals at SS unless another corner is named, midway between the early and the late edge
+proc arrival {pin {corner ss}} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
     if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no clock arrival at $pin" }
     expr {($early + $late) / 2}
 }
-proc mean_arrival {pins} {
+proc mean_arrival {pins {corner ss}} {
     set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [arrival $pin]}] }
+    foreach pin $pins { set sum [expr {$sum + [arrival $pin $corner]}] }
     expr {$sum / [llength $pins]}
 }
 
 # The tree below each tap: each net's parent net, its tap, and the register clock pins that it reaches, apart
 # or behind each clock gate.
+# Each tap's tree starts at the first of the delay buffers ahead of the tap, once there are any.
 proc walk_tree {} {
-    global parent gated ungated tap_of behind_gate
+    global parent gated ungated tap_of behind_gate pair_root
     array unset behind_gate
     array unset parent
     array unset gated
     array unset ungated
     array unset tap_of
     for {set pair 0} {$pair < 4} {incr pair} {
-        lappend queue [list core_clk_tap${pair}_out $pair ""]
-        set parent(core_clk_tap${pair}_out) [expr {$pair < 2 ? "core_clk_west_out" : "core_clk_east_out"}]
+        set pair_root($pair) core_clk_tap${pair}_out
+        while 1 {
+            set up [upstream_net $pair_root($pair)]
+            set driver [get_pins -quiet -of_objects [get_nets $up] -filter "direction == output"]
+            if {$driver eq "" || ![string match core_clk_tap${pair}_delay* [get_full_name [get_cells -of_objects $driver]]]} break
+            set pair_root($pair) $up
+        }
+        lappend queue [list $pair_root($pair) $pair ""]
+        set parent($pair_root($pair)) [expr {$pair < 2 ? "core_clk_west_out" : "core_clk_east_out"}]
     }
     while {[llength $queue]} {
         set queue [lassign $queue item]
@@ -41,7 +49,7 @@ proc walk_tree {} {
                 set below [get_full_name [get_nets -of_objects [get_pins $name/GCLK]]]
                 set parent($below) $net
                 lappend queue [list $below $pair $name]
-            } elseif {[regexp {^(BUF|INV)} $master]} {
+            } elseif {$name ne "core_clk_ports" && [regexp {^(BUF|INV)} $master]} {
                 set below [get_full_name [get_nets -of_objects [get_pins $name/Y]]]
                 set parent($below) $net
                 lappend queue [list $below $pair $gate]
@@ -56,9 +64,10 @@ proc walk_tree {} {
     }
 }
 
-# The tile's insertion delay from its SS view at a given clock edge, midway between the early and the late figure
-proc tile_latency {edge} {
-    foreach lib $::env(EXTRA_SS_LIBS) {
+# The tile's insertion delay from its view of a corner at a given clock edge, midway between the early and the late
+# figure
+proc tile_latency {edge corner} {
+    foreach lib $::env(EXTRA_[string toupper $corner]_LIBS) {
         set file [open $lib]
         set text [read $file]
         close $file
@@ -89,14 +98,14 @@ proc tile_latency {edge} {
         }
         return [expr {$sum / 2}]
     }
-    error "no view of det_tile among the SS libraries"
+    error "no view of det_tile among the $corner libraries"
 }
 
 # groups: the registers of each tap, gated or not, and each pair of tiles with its own insertion delay
 set clock_groups {core_clk_tap0 core_clk_tap1 core_clk_tap2 core_clk_tap3
                   core_clk_tiles0 core_clk_tiles1 core_clk_tiles2 core_clk_tiles3}
-set tile_delay [tile_latency 30.0]
-proc group_arrival {group} {
+foreach corner {ss ff} { set tile_delay($corner) [tile_latency 30.0 $corner] }
+proc group_arrival {group {corner ss}} {
     global ungated gated tap_of tile_delay
     if {[string match core_clk_tiles* $group]} {
         set pins {}
@@ -105,7 +114,7 @@ proc group_arrival {group} {
             lappend pins [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]] \
                 -filter "direction == input"]
         }
-        return [expr {[mean_arrival $pins] + $tile_delay}]
+        return [expr {[mean_arrival $pins $corner] + $tile_delay($corner)}]
     }
     regexp {(\d)$} $group -> pair
     set pins $ungated($pair)
@@ -114,7 +123,7 @@ proc group_arrival {group} {
             set pins [concat $pins $gated($gate)]
         }
     }
-    mean_arrival $pins
+    mean_arrival $pins $corner
 }
 
 # Delay buffers go in ahead of the groups that come early until every group's mean arrival is within about half
@@ -140,9 +149,21 @@ proc balance_groups {report} {
             set mean $after
         }
     }
-    puts $report "group            before_ps  after_ps  delay_buffers"
+    puts $report "group            before_ps  after_ps  delay_buffers  at_ff_ps"
     foreach group $clock_groups {
-        puts $report [format "%-16s %9.1f %9.1f %14d" $group $first($group) [group_arrival $group] \
-            [llength [get_cells -quiet ${group}_delay*]]]
+        puts $report [format "%-16s %9.1f %9.1f %14d %9.1f" $group $first($group) [group_arrival $group] \
+            [llength [get_cells -quiet ${group}_delay*]] [group_arrival $group ff]]
     }
+}
+
+# the net that feeds the driver of a clock net
+proc upstream_net {net} {
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {$driver eq ""} { return "" }
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    foreach name {A CLK} {
+        set pin [get_pins -quiet $cell/$name]
+        if {[llength $pin]} { return [get_full_name [get_nets -of_objects $pin]] }
+    }
+    return ""
 }

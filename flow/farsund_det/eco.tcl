@@ -52,9 +52,9 @@ if {$setup < $setup_margin || ($hold_corner && $hold < $hold_margin) || $electri
     unset_case_analysis [get_ports scan_en]
     repair_design
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
+    repair_timing -setup -setup_margin $setup_margin -skip_vt_swap {*}$::setup_repair_options
     if {[sta::worst_slack_cmd max] < 0} {
-        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -setup -setup_margin $setup_margin {*}$::setup_repair_options
     }
     if {$hold_corner} {
         unset_case_analysis [get_ports scan_en]

@@ -25,7 +25,13 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0 -skip_vt_swap
+repair_timing -setup -setup_margin 0 -skip_vt_swap {*}$::setup_repair_options
+
+# hold on the tree stage's estimate of the wires
+# The global router's estimate put a leaf branch of a tap's tree up to 60 ps later at SS than extraction found it
+# once routed, while the SRAMs' clocks, which leave the trunk higher up, moved far less. Repaired on that estimate,
+# the reads from the register files took about 2,400 hold buffers that the routed layout did not need.
+estimate_parasitics -placement
 set hold_margin 5
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin

@@ -66,6 +66,8 @@ lassign [output_paths] output_slack output_count
 puts $report [format "routed      hold from sym_ready %7.1f ps, %d hold buffers; into the outputs %7.1f ps, %d hold buffers" \
     $ready_slack [llength $ready_buffers] $output_slack $output_count]
 
+set ready_floor [expr {min($ready_keep, $ready_slack)}]
+set output_floor [expr {min($output_keep, $output_slack)}]
 lassign [trim $ready_slack $ready_buffers $ready_keep] removed
 foreach port $outputs {
     lassign [hold_path -to [get_ports $port]] slack buffers
@@ -111,8 +113,9 @@ if {[llength $removed]} {
     puts $report [format "trimmed     hold from sym_ready %7.1f ps, %d hold buffers; into the outputs %7.1f ps, %d hold buffers (%d removed, %d router violations)" \
         $ready_slack [llength $ready_buffers] $output_slack $output_count [llength $removed] $violations]
     if {$violations} { error "$violations router violations are left after the trim" }
-    # the new routes may move a path by a few ps, but no further
-    if {$ready_slack < $ready_keep - 5.0 || $output_slack < $output_keep - 5.0} {
+    # the new routes may move a path by a few ps, but no further; a side that came under its keep before the trim
+    # lost no buffer and is held to its routed slack
+    if {$ready_slack < $ready_floor - 5.0 || $output_slack < $output_floor - 5.0} {
         error "the trim left hold on the symbol port more than 5 ps under its keep"
     }
 } else {
