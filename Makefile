@@ -66,8 +66,8 @@ signoff: all
 	$(MAKE) -k checks
 
 # views for chip integration
-# A folder for each level holds its GDS, abstract, timing models at SS and FF, routed netlist, parasitics and
-# constraints for each mode and corner, all from the final database. Stamps, logs and checks stay in HANDOFF_WORK.
+# A folder for each level holds its GDS, abstract, routed netlist, parasitics, and timing models and constraints
+# for each mode and corner, all from the final database. Stamps, logs and checks stay in HANDOFF_WORK.
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoff_work
 HANDOFF_LEVELS := $(TILE) $(TOP_NAME)
@@ -113,9 +113,14 @@ handoff_copies_$(TILE) := $(TILE_DIR)/final/$(TILE).gds $(TILE_DIR)/final/$(TILE
 handoff_copies_$(TOP_NAME) := $(TOP_DIR)/final/$(TOP_NAME).gds $(TOP_DIR)/final/$(TOP_NAME).v
 handoff_lib_comment_$(TILE) :=
 handoff_lib_comment_$(TOP_NAME) := Arcs through the SRAM macros rest on their typical-only view with a 10% derate and are estimates.
-handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).spef $(1).lef $(1)_ss.lib $(1)_ff.lib \
-                $(notdir $(handoff_copies_$(1))) \
-                $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc)))
+# what a level's timing model is written with, by mode and corner: the top reads each tile by the tile's own model
+handoff_cell_libs_ss := $(HANDOFF_SS_LIBS)
+handoff_cell_libs_ff := $(HANDOFF_FF_LIBS)
+handoff_model_libs_$(TILE) = $(handoff_cell_libs_$(2))
+handoff_model_libs_$(TOP_NAME) = $(handoff_cell_libs_$(2)) $(HANDOFF_DIR)/$(TILE)/$(TILE)_$(1)_$(2).lib $(HANDOFF_SRAM_LIBS)
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).spef $(1).lef $(notdir $(handoff_copies_$(1))) \
+                $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).lib \
+                $(1)_$(mode)_$(corner).sdc)))
 $(TILE_DIR)/final/slice_distance.rpt: $(TILE_DIR)/final/$(TILE).odb ;
 $(TOP_DIR)/final/$(TOP_NAME).spef: $(TOP_DIR)/final/$(TOP_NAME).odb ;
 
@@ -132,9 +137,8 @@ $(HANDOFF_KIT_COPIES) &: $(HANDOFF_WORK)/stamps/kit
 	done
 
 # abstract and timing views of the routed top, one corner a session, as the tile's
+# Only the abstract goes into the hand-off. Its timing models are written below from the hand-off's own SPEF.
 TOP_VIEW_FILES := $(TOP_DIR)/views/$(TOP_NAME).lef $(TOP_DIR)/views/$(TOP_NAME)_ss.lib $(TOP_DIR)/views/$(TOP_NAME)_ff.lib
-# The top's models are timed on the flow's own extraction, which reads sym_ready 4.4 ps worse than sign-off does.
-# Written on sign-off's parasitics they read it 5.9 ps better than sign-off, so the flow's are kept.
 $(TOP_DIR)/stamps/views: $(TOP_DIR)/final/$(TOP_NAME).odb $(TOP_DIR)/final/$(TOP_NAME).spef flow/common/views.tcl \
                          $(TOP_VIEWS) $(TOP_COMMON) FORCE
 	$(content_stamp)
@@ -143,7 +147,7 @@ $(TOP_VIEW_FILES) &: $(TOP_DIR)/stamps/views
 	$(call top_stage,views,$(TOP_DIR)/final/$(TOP_NAME).odb,flow/common/views.tcl,CLOCK_TREE_BUILT=1 CORNER=ff SPEF=$(TOP_DIR)/final/$(TOP_NAME).spef,_ff)
 $(TOP_VIEW_FILES): private THREADS = $(HANDOFF_THREADS)
 
-# each level: parasitics as sign-off extracts them, the abstract with its supply pins open, the timing models,
+# each level: parasitics as sign-off extracts them, the abstract with its supply pins open,
 # copies of the layout, netlist and slice files, and a note of what the folder holds
 define handoff_level
 $(HANDOFF_WORK)/stamps/$(1)_spef: build/$(1)/final/$(1).def $(handoff_lefs_$(1)) flow/handoff/extract.tcl \
@@ -165,17 +169,6 @@ $(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_WORK)/stamps/$(1)_lef
 	tail -1 $(HANDOFF_WORK)/$(1)/abstract.log
 
 $(HANDOFF_DIR)/$(1)/$(1).spef $(HANDOFF_DIR)/$(1)/$(1).lef: private THREADS = $(HANDOFF_THREADS)
-
-$(HANDOFF_WORK)/stamps/$(1)_lib: $(handoff_views_$(1))/$(1)_ss.lib $(handoff_views_$(1))/$(1)_ff.lib FORCE
-	$$(content_stamp)
-$(HANDOFF_DIR)/$(1)/$(1)_ss.lib $(HANDOFF_DIR)/$(1)/$(1)_ff.lib &: $(HANDOFF_WORK)/stamps/$(1)_lib
-	mkdir -p $(HANDOFF_DIR)/$(1)
-	for corner in $(HANDOFF_CORNERS); do \
-	    sed 's/^  comment : "";$$$$/  comment : "$(handoff_lib_comment_$(1))";/' $(handoff_views_$(1))/$(1)_$$$$corner.lib \
-	        > $(HANDOFF_DIR)/$(1)/$(1)_$$$$corner.lib || exit 1; \
-	    grep -q '^  comment : "$(handoff_lib_comment_$(1))";' $(HANDOFF_DIR)/$(1)/$(1)_$$$$corner.lib \
-	        || { echo "no header comment in $(HANDOFF_DIR)/$(1)/$(1)_$$$$corner.lib"; exit 1; }; \
-	done
 
 $(HANDOFF_WORK)/stamps/$(1)_copies: $(handoff_copies_$(1)) FORCE
 	$$(content_stamp)
@@ -204,9 +197,32 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/stamps/$(1)_$(2)_$(3)_sd
 	grep -E '^(\w+: reference|worst setup)' $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(3).log
 endef
 
+# timing model of each level, mode and corner, on the hand-off SPEF, one corner a session
+# A session with several corners loaded gives the fast model the slow delays, and a model written with one
+# mode's constraints leaves out the paths that only another mode times. The layout tool writes the models because
+# OpenROAD's writer leaves the derates out of every arc (its tables came out the same with the 5% derates, without
+# them and with 50%), so its setup and hold arcs lost the on-chip variation and read the tile's ports up to 11 ps
+# (setup) and 24 ps (hold) better than the netlist at SS.
+define handoff_model
+$(HANDOFF_WORK)/stamps/$(1)_$(2)_$(3)_lib: build/$(1)/final/$(1).def $(HANDOFF_DIR)/$(1)/$(1).spef \
+                                         $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc flow/handoff/model.tcl \
+                                         $(handoff_lefs_$(1)) $(call handoff_model_libs_$(1),$(2),$(3)) FORCE
+	$$(content_stamp)
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).lib: $(HANDOFF_WORK)/stamps/$(1)_$(2)_$(3)_lib
+	mkdir -p $(HANDOFF_WORK)/$(1)
+	LEFS="$(handoff_lefs_$(1))" LIBS="$(call handoff_model_libs_$(1),$(2),$(3))" DEF=build/$(1)/final/$(1).def \
+	    SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc \
+	    SDC_COPY=$(HANDOFF_WORK)/$(1)/model_$(2)_$(3).sdc LEVEL=$(1) LIBRARY=$(1)_$(2)_$(3) \
+	    LIB_COMMENT="$(handoff_lib_comment_$(1))" LIB_OUT=$$@ \
+	    $$(PNR_RUN) flow/handoff/model.tcl > $(HANDOFF_WORK)/$(1)/model_$(2)_$(3).log 2>&1 \
+	    || { rm -f $$@; tail -20 $(HANDOFF_WORK)/$(1)/model_$(2)_$(3).log; false; }
+	grep -E '^worst slack' $(HANDOFF_WORK)/$(1)/model_$(2)_$(3).log
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).lib: private THREADS = $(HANDOFF_THREADS)
+endef
+
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-    $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+    $(eval $(call handoff_sdc,$(level),$(mode),$(corner))) $(eval $(call handoff_model,$(level),$(mode),$(corner))))))
 
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)) $(HANDOFF_DIR)/$(level)/README.rst)
 handoff: all $(HANDOFF_FILES)

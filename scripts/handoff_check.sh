@@ -23,8 +23,13 @@ top=$handoff/farsund_det
 tile=$handoff/det_tile
 files=()
 for level in farsund_det det_tile; do
-  for suffix in .gds .lef _ss.lib _ff.lib .v .spef _func_ss.sdc _func_ff.sdc _shift_ss.sdc _shift_ff.sdc; do
+  for suffix in .gds .lef .v .spef; do
     files+=("$handoff/$level/$level$suffix")
+  done
+  for mode in func shift; do
+    for corner in ss ff; do
+      files+=("$handoff/$level/${level}_${mode}_${corner}.lib" "$handoff/$level/${level}_${mode}_${corner}.sdc")
+    done
   done
   files+=("$handoff/$level/README.rst")
 done
@@ -36,8 +41,8 @@ for file in "${files[@]}" $SS_LIBS $FF_LIBS $SRAM_LIBS; do
 done
 
 # one fresh session for each level, view, mode and corner, the top first
-# The top is timed by its netlist and SPEF with each tile by its Liberty, and then as its own Liberty model.
-# The tile is timed alone by its netlist and SPEF.
+# The top is timed by its netlist and SPEF with each tile by the tile's model of the same mode and corner, and
+# then as its own model. The tile is timed alone by its netlist and SPEF, and as its own model.
 : > "$out/results.tsv"
 run() {
   local level=$1 view=$2 mode=$3 corner=$4 libs=$5 netlist=$6 spef=$7 block=$8 count=$9
@@ -55,24 +60,20 @@ run() {
   printf "%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\n" "$level" "$view" "$mode" "$corner" "$setup" "$hold" "$port_setup" \
       "$port_hold" >> "$out/results.tsv"
 }
-for view in netlist model; do
-  for corner in ss ff; do
-    cells=${corner^^}_LIBS
-    for mode in func shift; do
-      if [ $view = netlist ]; then
-        run farsund_det netlist $mode $corner "${!cells} $SRAM_LIBS $tile/det_tile_$corner.lib" $top/farsund_det.v \
-            $top/farsund_det.spef det_tile 16
-      else
-        run farsund_det model $mode $corner "${!cells} $SRAM_LIBS $top/farsund_det_$corner.lib" $top/farsund_det.v "" \
-            farsund_det 1
-      fi
-    done
+for corner in ss ff; do
+  cells=${corner^^}_LIBS
+  for mode in func shift; do
+    run farsund_det netlist $mode $corner "${!cells} $SRAM_LIBS $tile/det_tile_${mode}_$corner.lib" \
+        $top/farsund_det.v $top/farsund_det.spef det_tile 16
+    run farsund_det model $mode $corner "${!cells} $SRAM_LIBS $top/farsund_det_${mode}_$corner.lib" \
+        $top/farsund_det.v "" farsund_det 1
   done
 done
 for corner in ss ff; do
   cells=${corner^^}_LIBS
   for mode in func shift; do
     run det_tile netlist $mode $corner "${!cells}" $tile/det_tile.v $tile/det_tile.spef none 0
+    run det_tile model $mode $corner "${!cells} $tile/det_tile_${mode}_$corner.lib" $tile/det_tile.v "" det_tile 1
   done
 done
 

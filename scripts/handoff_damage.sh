@@ -39,8 +39,8 @@ expect() {
 
 # a missing view
 copy missing_lib
-rm "$out/missing_lib/det_tile/det_tile_ss.lib"
-expect missing_lib "FAIL, no $out/missing_lib/det_tile/det_tile_ss.lib"
+rm "$out/missing_lib/det_tile/det_tile_func_ss.lib"
+expect missing_lib "FAIL, no $out/missing_lib/det_tile/det_tile_func_ss.lib"
 
 # a port name that is not in the design
 copy unmatched_port

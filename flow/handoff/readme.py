@@ -42,8 +42,10 @@ The tile holds no SRAM, so its timing views rest on the ASAP7 cell libraries alo
 CONTENTS = {
     ".gds": "layout",
     ".lef": "abstract",
-    "_ss.lib": "timing model at SS (0.63 V, 100 C)",
-    "_ff.lib": "timing model at FF",
+    "_func_ss.lib": "timing model, functional mode at SS (0.63 V, 100 C)",
+    "_func_ff.lib": "timing model, functional mode at FF",
+    "_shift_ss.lib": "timing model, scan shift at SS",
+    "_shift_ff.lib": "timing model, scan shift at FF",
     ".v": "routed netlist",
     ".spef": "parasitics for both the slow (max RC) and the fast (min RC) corner",
     "_func_ss.sdc": "constraints, functional mode at SS",
@@ -129,9 +131,12 @@ The timing models and constraints exist for SS (0.63 V, 100 C) and FF. The ASAP7
 extraction rules, the nominal one, so the single SPEF serves the slow (max RC) corner with SS and the fast
 (min RC) corner with FF, as it does at sign-off. It was extracted from the final DEF by OpenROAD with those
 rules and the platform's per-cut via resistances, as sign-off extracts, and the netlist timed on it gives
-sign-off's slack (``make handoff-compare``). The timing models were written one corner a session, from the
-constraints without ``set_driving_cell``, on the layout flow's own extraction by the same rules, which has about
-5% more wire capacitance, so the models are somewhat pessimistic against the netlist and this SPEF.
+sign-off's slack (``make handoff-compare``).
+
+There is one timing model for each mode and corner, written on this SPEF from the constraints file of the same
+mode and corner without its ``set_driving_cell`` lines, in a session with that corner alone. Read a model with
+the constraints of its own mode and corner. The top's models hold each tile by the tile's model of the same mode
+and corner.
 """]
     text += ["Constraints", "-----------", "", """\
 There is one file for each mode and corner. The project's constraints count the port budgets from the clock's
