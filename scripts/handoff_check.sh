@@ -88,4 +88,72 @@ done < "$out/results.tsv"
 negative=$(awk -F'\t' '{ for (column = 5; column <= 8; column++) if ($column + 0 < 0) print $1, $2, $3, $4 }' \
     "$out/results.tsv" | sort -u | paste -sd, -)
 [ -z "$negative" ] || fail "negative slack in $negative"
-echo "hand-off check: PASS, every file read, every constraint matched, every endpoint timed, every loaded net annotated and every view met"
+
+# each model against its netlist, port by port
+# Both views of a level read the same SPEF and constraints, so they should differ only by the interpolation of
+# the model's tables. With every input of both views driven by the same ideal ramp, 30 ps at the data pins and
+# 60 ps at the clock pins (the middles of the index steps in which this check's transitions fall), the models of
+# the 1.2 layouts read no port but the two reset pins more than 0.44 ps better than their netlists, at either
+# level, mode or corner. A port read better by more than 0.5 ps, or timed in one view alone, fails.
+tolerance=0.5
+: > "$out/models.tsv"
+for level in farsund_det det_tile; do
+  for mode in func shift; do
+    for corner in ss ff; do
+      netlist_ports=$out/${level}_netlist_${mode}_${corner}_ports.tsv
+      model_ports=$out/${level}_model_${mode}_${corner}_ports.tsv
+      [ -s "$netlist_ports" ] && [ -s "$model_ports" ] || fail "no port slacks of $level $mode $corner"
+      awk -F'\t' -v OFS='\t' -v level=$level -v mode=$mode -v corner=$corner '
+        NF != 3 { print "unparsed line in " FILENAME ": " $0 > "/dev/stderr"; bad = 1; exit }
+        NR == FNR { setup[$1] = $2; hold[$1] = $3; ports++; next }
+        !($1 in setup) { print "no port " $1 " in the netlist" > "/dev/stderr"; bad = 1; exit }
+        {
+          seen++
+          split(setup[$1] OFS hold[$1], netlist, OFS)
+          for (column = 2; column <= 3; column++) {
+            side = column == 2 ? "setup" : "hold"
+            if ($column == "-" && netlist[column - 1] == "-") continue
+            difference = ($column == "-" || netlist[column - 1] == "-") ? "-" : sprintf("%.2f", $column - netlist[column - 1])
+            print level, mode, corner, side, $1, $column, netlist[column - 1], difference
+          }
+        }
+        END { if (!bad && seen != ports) { print "ports missing from the model" > "/dev/stderr"; bad = 1 } exit bad }
+      ' "$netlist_ports" "$model_ports" >> "$out/models.tsv" || fail "the ports of $level $mode $corner don't match"
+    done
+  done
+done
+echo "hand-off check: each model against its netlist over the paths through the ports, in ps; a positive"
+echo "difference is the model reading a port better, and $tolerance ps is allowed"
+printf "%-12s %-6s %-6s %-6s %10s %10s %-30s %8s\n" level mode corner check model netlist "largest difference" beyond
+awk -F'\t' -v tolerance=$tolerance '
+  {
+    key = $1 " " $2 " " $3 " " $4
+    if (!(key in count)) { order[++keys] = key; count[key] = 0; beyond[key] = 0 }
+    count[key]++
+    if ($6 != "-" && (!(key in model) || $6 + 0 < model[key])) model[key] = $6 + 0
+    if ($7 != "-" && (!(key in netlist) || $7 + 0 < netlist[key])) netlist[key] = $7 + 0
+    if ($8 == "-") {
+      beyond[key]++
+      print "one view: " key " through " $5 " is timed in the " ($6 == "-" ? "netlist" : "model") " alone" > "/dev/stderr"
+      next
+    }
+    if (!(key in largest) || $8 + 0 > largest[key]) { largest[key] = $8 + 0; port[key] = $5 }
+    if ($8 + 0 > tolerance) beyond[key]++
+  }
+  END {
+    for (index_ = 1; index_ <= keys; index_++) {
+      key = order[index_]
+      split(key, part, " ")
+      printf "%-12s %-6s %-6s %-6s %10.2f %10.2f %+8.2f %-21s %8d\n", part[1], part[2], part[3], part[4], model[key],
+          netlist[key], largest[key], port[key], beyond[key]
+      if (largest[key] > tolerance)
+        printf "beyond: %s at %s reads %.2f ps better than the netlist, %d ports beyond %.2f ps\n", key, port[key],
+            largest[key], beyond[key], tolerance > "/dev/stderr"
+    }
+  }
+' "$out/models.tsv" 2> "$out/model_misses.txt" || fail "the model comparison could not be read"
+cat "$out/model_misses.txt"
+[ -s "$out/model_misses.txt" ] && fail "$(wc -l < "$out/model_misses.txt") model checks read port paths better than the\
+ netlist by more than $tolerance ps or time them in one view alone (see $out/models.tsv)"
+echo "hand-off check: PASS, every file read, every constraint matched, every endpoint timed, every loaded net annotated, every view met"
+echo "and every model within $tolerance ps of its netlist at every port"

@@ -140,28 +140,47 @@ if {$unchecked ne ""} {
     fail "the constraints leave paths untimed:\n$unchecked"
 }
 
-# worst slack, over all paths and over those through the ports alone, which the model also times
-# A search frees the path ends of the one before, so each is read before the next.
-proc port_slack {side} {
-    set worst ""
-    foreach key {-from -to} ports [list [all_inputs] [all_outputs]] {
-        foreach end [find_timing_paths $key $ports -path_delay $side -group_path_count 1] {
-            set slack [sta::time_sta_ui [$end slack]]
-            if {$worst eq "" || $slack < $worst} {
-                set worst $slack
-            }
-        }
-    }
-    if {$worst eq ""} {
-        fail "no path through the ports is timed for $side"
-    }
-    return $worst
-}
+# worst slack over all paths, and through each port alone, which the model also times
+# A search frees the path ends of the one before, so each is read before the next. A port with no path of a kind
+# (a clock or a constant) is written as "-".
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set port_setup [port_slack max]
-set port_hold [port_slack min]
+set port_rows {}
+set port_worst [dict create max "" min ""]
+foreach key {-from -to} ports [list [all_inputs] [all_outputs]] {
+    foreach port [lsort -dictionary [lmap port $ports { get_full_name $port }]] {
+        set row [list $port]
+        foreach side {max min} {
+            set worst ""
+            foreach end [find_timing_paths $key [get_ports $port] -path_delay $side -group_path_count 1] {
+                set slack [sta::time_sta_ui [$end slack]]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            if {$worst eq ""} {
+                lappend row -
+                continue
+            }
+            lappend row [format %.2f $worst]
+            if {[dict get $port_worst $side] eq "" || $worst < [dict get $port_worst $side]} {
+                dict set port_worst $side $worst
+            }
+        }
+        lappend port_rows [join $row \t]
+    }
+}
+foreach side {max min} {
+    if {[dict get $port_worst $side] eq ""} {
+        fail "no path through the ports is timed for $side"
+    }
+}
+set port_setup [dict get $port_worst max]
+set port_hold [dict get $port_worst min]
 set prefix [file join $::env(OUT_DIR) "$::env(LEVEL)_${view}_$::env(MODE)_$::env(CORNER)"]
+set ports_out [open ${prefix}_ports.tsv w]
+puts $ports_out [join $port_rows \n]
+close $ports_out
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 2 > ${prefix}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 2 > ${prefix}_hold.rpt
 puts [format "RESULT %s %s %s %s %.2f %.2f %.2f %.2f" $::env(LEVEL) $view $::env(MODE) $::env(CORNER) \

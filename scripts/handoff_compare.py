@@ -33,8 +33,8 @@ def main():
         for row in csv.reader(results, delimiter="\t"):
             if len(row) != 8:
                 fail(f"unparsed line in {arguments.results}: {row}")
-            level, view, mode, corner, setup, hold = row[:6]
-            read[(level, view, mode, corner)] = (float(setup), float(hold))
+            level, view, mode, corner = row[:4]
+            read[(level, view, mode, corner)] = tuple(float(value) for value in row[4:])
 
     # sign-off's figures, of the same layout
     rows = []
@@ -67,6 +67,22 @@ def main():
     for level, mode, corner, check, ours, theirs, difference in rows:
         print(f"{level:12} {mode:6} {corner:6} {check:6} {ours:10.2f} {theirs:10.2f} {difference:10.2f}")
         worst = max(worst, abs(difference))
+
+    # each model beside its netlist over the port paths, which the check compares port by port
+    print("hand-off comparison: worst slack in ps over the paths through the ports, each model beside its netlist")
+    print(f"{'level':12} {'mode':6} {'corner':6} {'check':6} {'model':>10} {'netlist':>10} {'difference':>10}")
+    for level, _, _ in arguments.level:
+        for mode in ("func", "shift"):
+            for corner in ("ss", "ff"):
+                for view in ("model", "netlist"):
+                    if (level, view, mode, corner) not in read:
+                        fail(f"the hand-off check read no {level} {view} {mode} {corner}")
+                model = read[(level, "model", mode, corner)]
+                netlist = read[(level, "netlist", mode, corner)]
+                for index, check in ((2, "setup"), (3, "hold")):
+                    print(f"{level:12} {mode:6} {corner:6} {check:6} {model[index]:10.2f} {netlist[index]:10.2f} "
+                          f"{model[index] - netlist[index]:10.2f}")
+
     verdict = "PASS" if worst <= arguments.tolerance_ps else "FAIL"
     print(f"hand-off comparison: {verdict}, largest difference {worst:.2f} ps against {arguments.tolerance_ps:.2f} ps")
     sys.exit(0 if verdict == "PASS" else 1)

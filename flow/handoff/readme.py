@@ -136,7 +136,9 @@ sign-off's slack (``make handoff-compare``).
 There is one timing model for each mode and corner, written on this SPEF from the constraints file of the same
 mode and corner without its ``set_driving_cell`` lines, in a session with that corner alone. Read a model with
 the constraints of its own mode and corner. The top's models hold each tile by the tile's model of the same mode
-and corner.
+and corner. ``make handoff-check`` compares every model with its netlist port by port and fails where a model
+reads a port path better than the netlist by more than its stated tolerance. The integration notes, section
+Reading the hand-off, give what the models read against the netlist and where they differ.
 """]
     text += ["Constraints", "-----------", "", """\
 There is one file for each mode and corner. The project's constraints count the port budgets from the clock's
