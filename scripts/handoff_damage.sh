@@ -74,4 +74,28 @@ awk '$1 == "set_output_delay" && $4 == "-max" && $NF == "$sym_outputs" { $5 = $5
     || fail "no symbol output budget to raise in $sdc"
 expect late_model "negative slack in .*farsund_det model func ss"
 
-echo "damaged hand-off: PASS, the check failed on each of the four damaged copies"
+# the top's FF model with the clock-to-output delays of sym_valid 5% longer, which reads its hold better
+copy optimistic_model
+lib=$out/optimistic_model/farsund_det/farsund_det_func_ff.lib
+rm "$lib"
+awk '
+  /^    pin\(/ { in_pin = ($0 ~ /pin\("sym_valid"\)/) }
+  in_pin && /^ *cell_(rise|fall)\(/ { in_delay = 1 }
+  in_delay && /"/ {
+    line = ""
+    rest = $0
+    while (match(rest, /-?[0-9]+(\.[0-9]+)?/)) {
+      line = line substr(rest, 1, RSTART - 1) sprintf("%.4f", substr(rest, RSTART, RLENGTH) * 1.05)
+      rest = substr(rest, RSTART + RLENGTH)
+      scaled++
+    }
+    $0 = line rest
+  }
+  in_delay && /}/ { in_delay = 0 }
+  /^    }$/ { in_pin = 0 }
+  { print }
+  END { exit scaled == 0 }
+' "$handoff/farsund_det/farsund_det_func_ff.lib" > "$lib" || fail "no delay of sym_valid to scale in $lib"
+expect optimistic_model "beyond: farsund_det func ff hold at sym_valid reads"
+
+echo "damaged hand-off: PASS, the check failed on each of the five damaged copies"
