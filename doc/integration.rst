@@ -577,9 +577,9 @@ database it came from.
      - outline, signal pins, M1 to M5 closed over the whole die, ``VDD`` and
        ``VSS`` pins on the M6 straps
    * - Liberty
-     - timing models at SS (0.63 V, 100 C) and FF, each written in a session
-       of its own
-     - the models with which the top was built and signed off
+     - one timing model for each mode (``func``, ``shift``) and corner (SS,
+       FF), written on the SPEF beside it
+     - the same for the tile
    * - netlist
      - routed Verilog, with the tiles and SRAMs as instances and the fill
        cells left out
@@ -613,6 +613,22 @@ reason. The numbers hold for the file's corner and for the SPEF beside it.
 The files still contain Tcl (``set``, ``for``), which every SDC reader of the
 OpenSTA family takes.
 
+Each timing model is written from the final DEF, the SPEF and the SDC file of
+its mode and corner, in a session that loads that corner alone. The
+``set_driving_cell`` lines are left out, because the model would count the
+clock pin's driver into every arc and a reader adds that driver again at the
+model's pin. The top's models hold each tile by the tile's model of the same
+mode and corner. A model must be read with the SDC file of its own mode and
+corner. The top was laid out and signed off with the layout flow's own tile
+views, which are written on its own extraction with the functional
+constraints and are not handed off.
+
+The models are written by the layout tool. OpenROAD's writer leaves the
+constraints' derates out of every arc (its tables came out the same with the
+5% derates, without them and with 50%), so its setup and hold arcs carry no
+on-chip variation. On the 1.2 tile its models read the ports up to 11 ps
+(setup) and 24 ps (hold) better than the netlist at SS.
+
 The kit's clock gates time one falling clock arc under the condition
 ``(ENA) + (!ENA * SE)``, which OpenSTA drops while ``scan_en`` is held high,
 so in the shift mode the clock stops at every gate and the registers behind
@@ -628,41 +644,112 @@ Reading the hand-off
 ~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff-check`` reads the two folders alone in fresh sessions of
-OpenSTA, as a chip's tools would: the top's netlist with its SPEF and the
-tile's Liberty for each of the sixteen instances, the SRAMs' Liberty of the
-kit and the hand-off SDC, at SS and FF in both modes. It then times the top's
-own Liberty against the same constraints, and the tile alone by its netlist
-and SPEF. It fails on a missing, empty or unreadable file, a cell without a
-model, a constraint that matches nothing, an endpoint left untimed, a
-loaded net without parasitics, or a negative slack in any view, the top's
-timing model included. ``make handoff-check-damaged`` runs it on four
-damaged copies of the folders (a tile Liberty taken away, a port renamed in
-the SDC, one net taken out of the SPEF, a symbol output budget raised by
-400 ps), and each fails. On the hand-off of release 1.0 the check fails on
-the top model's -1.38 ps at SS.
-``make handoff-compare`` sets its figures beside sign-off's.
+OpenSTA, as a chip's tools would. For each mode and corner it times the top's
+netlist with its SPEF, each of the sixteen tiles by the tile's model of that
+mode and corner, the SRAMs' Liberty of the kit and the hand-off SDC, and then
+the top's own model against the same constraints. The tile is timed alone by
+its netlist and SPEF, and by its model. The check fails on a missing, empty or
+unreadable file, a cell without a model, a constraint that matches nothing,
+an endpoint left untimed, a loaded net without parasitics, or a negative slack
+in any view. On the hand-off of release 1.0 it fails on the top model's
+-1.38 ps at SS.
+
+The check then compares each model with its netlist port by port: for every
+input the worst setup and hold slack of the paths from it, and for every
+output those of the paths to it. It fails where a model reads a port better
+than the netlist by more than 0.5 ps, or where a port is timed in one view
+alone. A comparison of the worst port slacks alone would hide an optimistic
+port. On the 1.2 top at FF the model's worst port hold is 1.32 ps below the
+netlist's while its outputs read up to 3.83 ps better.
+
+Both views of a level read the same SPEF and constraints, so they should
+differ only by the interpolation of the model's tables, and the tolerance is
+taken from that. With every input of both views driven by the same ideal ramp,
+30 ps at the data pins and 60 ps at the clock pins, no port but the two reset
+pins read more than 0.44 ps better in a model, at either level, mode or
+corner (a trial on the 1.2 layouts). These ramps lie in the middles of the
+index steps (20 to 40 ps and 40 to 80 ps) in which the transitions of the
+check's own drivers fall, where linear interpolation errs most.
+
+``make handoff-check-damaged`` runs the check on five damaged copies of the
+folders, and each must fail for its own reason: a tile model taken away, a
+port renamed in the SDC, one net taken out of the SPEF, a symbol output budget
+raised by 400 ps, and the top's FF model with the clock-to-output delays of
+``sym_valid`` made 5% longer, which reads its hold better than the netlist.
+``make handoff-compare`` sets the netlist's figures beside sign-off's, and each
+model's worst port slacks beside its netlist's.
 
 Worst slack in ps from the release run r22, with sign-off's beside it:
 
-=========================== ========= ========= =========== ===========
-check                       hand-off  sign-off  top's model  difference
-=========================== ========= ========= =========== ===========
-top, func, SS setup         +64.23    +64.23    +60.81      see below
-top, func, FF hold          +10.44    +10.44    +16.65      see below
-top, shift, SS setup        +7496.91  +7496.91  +7501.78    model +4.87
-top, shift, FF hold         +10.44    +10.44    +16.65      see below
-tile, func, SS setup        +38.92    +38.92    n/a         0
-tile, func, FF hold         +9.84     +9.84     n/a         0
-tile, shift, SS setup       +5716.59  +5716.59  n/a         0
-tile, shift, FF hold        +9.84     +9.84     n/a         0
-=========================== ========= ========= =========== ===========
+=========================== ========= =========
+check                       hand-off  sign-off
+=========================== ========= =========
+top, func, SS setup         +64.23    +64.23
+top, func, FF hold          +10.44    +10.44
+top, shift, SS setup        +7496.91  +7496.91
+top, shift, FF hold         +10.44    +10.44
+tile, func, SS setup        +38.92    +38.92
+tile, func, FF hold         +9.84     +9.84
+tile, shift, SS setup       +5716.59  +5716.59
+tile, shift, FF hold        +9.84     +9.84
+=========================== ========= =========
 
 The netlist read from the hand-off agrees with sign-off within 0.01 ps on
-every figure. The top's model covers only the paths through its ports, so
-its figures are to be set beside the port paths of the netlist, whose worst
-setup is +64.23 ps at SS and worst hold +14.98 ps at FF: the model reads the
-setup 3.42 ps worse and the hold 1.67 ps better, because the models are
-written on the layout flow's own extraction, which differs from sign-off's
-at the top. The hold difference is on the unsafe side; both lie within 1% of
-the period (8.9 ps). The shift mode's setup is a port path at 10 ns, where
-the model reads 4.87 ps more of 7,497 ps, also on the unsafe side.
+every figure. A trial of the models of each mode on the 1.2 layouts gave the
+same netlist figures.
+
+Models against the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models written on the hand-off SPEF read some ports better than the
+netlist by more than the tolerance, so the check fails on the 1.2 layouts.
+The figures below come from a trial on those layouts, not from a release run.
+Slack is the worst over the port paths, and the difference is the largest by
+which a port reads better in the model. The shift mode gives the same
+differences within 0.01 ps at every port.
+
+=========== ====== ====== ========= ========= ========================== ========
+level       corner check  model     netlist   largest difference         ports
+                          (func)    (func)                               beyond
+=========== ====== ====== ========= ========= ========================== ========
+top         SS     setup  +68.70    +64.23    +354.96 at ``core_rst_n``  271
+top         SS     hold   +35.87    +38.12    +4.64 at ``scan_out[56]``  198
+top         FF     setup  +166.44   +162.79   +229.54 at ``core_rst_n``  252
+top         FF     hold   +13.66    +14.98    +3.83 at ``scan_out[59]``  193
+tile        SS     setup  +251.21   +249.99   +1.26 at ``bcast_wa[13]``  260
+tile        SS     hold   +24.00    +25.54    +1.24 at ``res_data[0]``   38
+tile        FF     setup  +371.79   +370.39   +1.43 at ``core_rst_n``    260
+tile        FF     hold   +11.98    +13.66    +1.42 at ``scan_out[3]``   38
+=========== ====== ====== ========= ========= ========================== ========
+
+Three causes were found.
+
+**Reset pins.** At the top, ``core_rst_n`` and ``ring_rst_n`` are bounded by a
+maximum delay of one period that ignores the clock latency. A model's arc
+counts from its clock pin and so holds the clock's insertion delay, which the
+reader then takes as credit. The model reads ``core_rst_n`` 355 ps better at
+SS and 230 ps at FF, and ``ring_rst_n`` 81 ps and 54 ps. Integration must take
+the bound of these two pins from the netlist.
+
+**Clock pins.** The clock pin's net runs from the pin to the root buffer, 20 fF
+at the top and 8.9 fF at the tile. The SDC drives the pin by a ``BUFx4``. In
+the netlist that driver sees the net's resistance, and at the top at SS it
+reaches the root buffer 36.4 ps after the edge with an 86 ps transition. A
+model holds the net as a lumped capacitance at its pin, where the driver takes
+27.3 ps with a 65 ps transition, and then adds the wire inside its arcs. The
+model's clock is thus late by up to 4.6 ps at the top at SS (3.8 ps at FF) and
+1.4 ps at the tile, so every input reads its setup better and every output its
+hold. With ideal ramps at every pin the same models agree with the netlist
+within the tolerance at every port but the reset pins, as above.
+
+**Long inputs on the south edge.** At the top, the pin nets of the scan and
+ring inputs carry 7 to 19 fF before their first buffer, and their driver
+meets the same lumped view. With no driver on the clock pins, these pins read
+their hold up to 7.6 ps better in the model. With the drivers of the SDC, the
+clock's lateness takes most of it back, and up to 2.3 ps of hold and 3.3 ps of
+setup are left.
+
+Each cause is a limit of a Liberty model, which gives a pin a capacitance and
+no resistance and counts every arc from the clock pin. None is a fault of the
+parasitics. A root buffer at each clock pin and a buffer at each scan and ring
+input pin would shorten the nets that a model cannot hold.
