@@ -21,9 +21,19 @@ for log in "$@"; do
     echo "$log: the global route leaves edges without free tracks"
     status=1
   fi
-  if grep -E '\[INFO GRT-9011\]' "$log" | grep -v ' 0\.0% of the die is above 100%'; then
-    echo "$log: the global route leaves areas beyond what detailed routing can fill"
-    status=1
+  # GRT_FULL_PCT (0 unless set) is the share of the die that may be above what detailed routing can fill
+  full=$(grep -E '\[INFO GRT-9011\]' "$log" | tail -1)
+  if [ -n "$full" ]; then
+    share=$(sed -nE 's/.* ([0-9.]+)% of the die is above 100%.*/\1/p' <<< "$full")
+    if [ -z "$share" ]; then
+      echo "$full"
+      echo "$log: unparsed GRT-9011 line"
+      status=1
+    elif awk -v share="$share" -v limit="${GRT_FULL_PCT:-0}" 'BEGIN { exit !(share > limit) }'; then
+      echo "$full"
+      echo "$log: the global route leaves ${share}% of the die beyond what detailed routing can fill (at most ${GRT_FULL_PCT:-0}%)"
+      status=1
+    fi
   fi
 done
 exit $status
