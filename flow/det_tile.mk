@@ -94,7 +94,7 @@ $(TILE_DIR)/place/$(TILE).v: $(TILE_DIR)/place/$(TILE).odb ;
 
 # clock tree, repairs after the tree and hold
 $(TILE)-cts: $(TILE_DIR)/cts/$(TILE).odb
-$(TILE_DIR)/stamps/cts: $(TILE_DIR)/place/$(TILE).odb $(TILE_DIR)/slice/sites.txt flow/$(TILE)/cts.tcl flow/common/scan_order.tcl \
+$(TILE_DIR)/stamps/cts: $(TILE_DIR)/place/$(TILE).odb $(TILE_DIR)/slice/sites.txt flow/$(TILE)/cts.tcl flow/common/scan_order.tcl flow/common/pin_cells.tcl \
                         $(TILE_REPORTS) tools/check_log.sh $(TILE_COMMON) FORCE
 	$(content_stamp)
 $(TILE_DIR)/cts/$(TILE).odb: $(TILE_DIR)/stamps/cts

@@ -18,6 +18,11 @@ clock_tree_synthesis -root_buf $::env(KIT_CLOCK_ROOT) -buf_list $::env(KIT_CLOCK
 unset_dont_use $fast_cells
 report_cts -out_file [file join $out_dir cts.rpt]
 
+# a buffer at the clock pin, for the timing views
+source flow/common/pin_cells.tcl
+buffer_at_pin core_clk $::env(KIT_CLOCK_ROOT)
+detailed_placement
+
 # port budgets against the built tree
 # the SDC is read again so that the port delays count from the registers' mean clock arrival.
 set ::clock_tree_built 1

@@ -28,8 +28,8 @@ foreach inst [$block getInsts] {
 }
 
 # trunk
-# core_clk rises from its pin through the middle channel to a root buffer at the centre of the spine, which
-# drives one branch buffer each way. Each branch feeds the taps of two column pairs, placed in the strips between
+# core_clk meets a buffer at its pin and rises through the middle channel to a root buffer at the centre of the
+# spine, which drives one branch buffer each way. Each branch feeds the taps of two column pairs, placed in the strips between
 # their Gram macros, so that every tap lies at the same distance from the root. Beside each tap a second buffer
 # on the same branch clocks the pair's four tiles, each through a buffer at its clock pin on its spine edge.
 proc pair_strip {pair} {
@@ -62,7 +62,9 @@ set branches [list [expr {([lindex $taps 0 0] + [lindex $taps 1 0]) / 2}] \
 set root_x [expr {([lindex $branches 0] + [lindex $branches 1]) / 2}]
 
 set sinks [$clock_net getITerms]
-set spine_net [trunk_buffer core_clk_root [list $root_x $spine_y] $clock_net]
+source flow/common/pin_cells.tcl
+set pin_net [trunk_buffer core_clk_pin [list $root_x $spine_y] $clock_net]
+set spine_net [trunk_buffer core_clk_root [list $root_x $spine_y] $pin_net]
 set branch_nets {}
 foreach x $branches side {west east} {
     lappend branch_nets [trunk_buffer core_clk_$side [list $x $spine_y] $spine_net]
@@ -153,6 +155,7 @@ foreach iterm $sinks {
         $iterm connect [lindex $tap_nets $pair]
     }
 }
+move_to_pin core_clk
 
 # clock gates split into clusters
 # A gate clocks at most 32 registers of one tap, from a copy placed at their centre. The Gram write gates clocked
@@ -212,8 +215,8 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
 }
 global_connect
 detailed_placement
-set_dont_touch [get_cells {core_clk_root core_clk_west core_clk_east core_clk_tap* core_clk_tiles* core_clk_u_tile_*
-                            core_clk_ports}]
+set_dont_touch [get_cells {core_clk_pin core_clk_root core_clk_west core_clk_east core_clk_tap* core_clk_tiles*
+                            core_clk_u_tile_* core_clk_ports}]
 
 # trees below the taps
 # The trees are estimated on M6, the layer of the trunk, in place of the platform's mean of all layers. The nets
@@ -227,6 +230,8 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
 }
 clock_tree_synthesis -clk_nets $tree_roots -buf_list $::env(KIT_CLOCK_BUFFERS) -max_skew 30 -max_slew 50
 report_cts -out_file [file join $out_dir cts.rpt]
+set_dont_touch [buffer_at_pin ring_clk BUFx12f_ASAP7_75t_L]
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -64,10 +64,12 @@ detailed_placement
 improve_placement
 
 # port buffers kept
-# The setup repair takes out a port's buffer where that gains time, so such a port gets a strong one back. From
-# here on the buffers at the ports stay as this stage sized and placed them, since a cell under dont_touch is
-# moved by no later step.
+# The setup repair takes out a port's buffer where that gains time, so such a port gets a strong one back. The
+# scan and ring inputs, whose pins lie far from their loads, then have their buffers beside the pins. From here on the buffers at the ports stay as this stage sized and
+# placed them, since a cell under dont_touch is moved by no later step.
 buffer_bare_ports BUFx12f_ASAP7_75t_L
+source flow/common/pin_cells.tcl
+foreach port [get_ports {scan_in[*] ring_strobe_in ring_data_in[*]}] { move_to_pin [get_full_name $port] }
 detailed_placement
 foreach port [data_ports] {
     set side [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
