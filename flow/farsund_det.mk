@@ -87,15 +87,16 @@ $(TOP_DIR)/scan/$(TOP_NAME).odb: $(TOP_DIR)/stamps/scan
 # global placement and chains
 $(TOP_NAME)-gplace: $(TOP_DIR)/gplace/$(TOP_NAME).odb
 $(TOP_DIR)/stamps/gplace: $(TOP_DIR)/scan/$(TOP_NAME).odb flow/$(TOP_NAME)/gplace.tcl flow/common/scan_stitch.tcl \
-                          $(TOP_COMMON) FORCE
+                          tools/check_log.sh $(TOP_COMMON) FORCE
 	$(content_stamp)
 $(TOP_DIR)/gplace/$(TOP_NAME).odb: $(TOP_DIR)/stamps/gplace
 	$(call top_stage,gplace,$(TOP_DIR)/scan/$(TOP_NAME).odb,flow/$(TOP_NAME)/gplace.tcl)
+	$(PNR_LOG_CHECK) $(TOP_DIR)/gplace/gplace.log
 	cat $(TOP_DIR)/gplace/chains.rpt
 
 # repair, detailed placement and reports
 $(TOP_NAME)-place: $(TOP_DIR)/place/$(TOP_NAME).odb
-$(TOP_DIR)/stamps/place: $(TOP_DIR)/gplace/$(TOP_NAME).odb flow/$(TOP_NAME)/place.tcl $(TOP_REPORTS) $(TOP_COMMON) FORCE
+$(TOP_DIR)/stamps/place: $(TOP_DIR)/gplace/$(TOP_NAME).odb flow/$(TOP_NAME)/place.tcl flow/common/pin_cells.tcl $(TOP_REPORTS) $(TOP_COMMON) FORCE
 	$(content_stamp)
 $(TOP_DIR)/place/$(TOP_NAME).odb: $(TOP_DIR)/stamps/place
 	$(call top_stage,place,$(TOP_DIR)/gplace/$(TOP_NAME).odb,flow/$(TOP_NAME)/place.tcl)
@@ -104,27 +105,33 @@ $(TOP_DIR)/place/$(TOP_NAME).odb: $(TOP_DIR)/stamps/place
 # clock trees, their balance against the tiles, and the repairs after them
 $(TOP_NAME)-cts: $(TOP_DIR)/cts/$(TOP_NAME).odb
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/place/$(TOP_NAME).odb flow/$(TOP_NAME)/cts.tcl flow/$(TOP_NAME)/clock_balance.tcl \
-                       flow/common/scan_order.tcl \
-                       $(TOP_REPORTS) $(TOP_COMMON) FORCE
+                       flow/common/scan_order.tcl flow/common/pin_cells.tcl \
+                       $(TOP_REPORTS) tools/check_log.sh $(TOP_COMMON) FORCE
 	$(content_stamp)
 $(TOP_DIR)/cts/$(TOP_NAME).odb: $(TOP_DIR)/stamps/cts
 	$(call top_stage,cts,$(TOP_DIR)/place/$(TOP_NAME).odb,flow/$(TOP_NAME)/cts.tcl)
+	$(PNR_LOG_CHECK) $(TOP_DIR)/cts/cts.log
 	cat $(TOP_DIR)/cts/summary.rpt
 
 # global route, judged for overflow, and repairs on its wires
+# The tile's global route leaves no part of the die beyond what detailed routing can fill. The top's is held to
+# release 1.2's 3.0% of the die, which it detail-routed clean; the router's checks after detailed routing judge it.
+TOP_GRT_FULL_PCT := 3.0
 $(TOP_NAME)-grt: $(TOP_DIR)/grt/$(TOP_NAME).odb
-$(TOP_DIR)/stamps/grt: $(TOP_DIR)/cts/$(TOP_NAME).odb flow/$(TOP_NAME)/grt.tcl $(TOP_REPORTS) $(TOP_COMMON) FORCE
+$(TOP_DIR)/stamps/grt: $(TOP_DIR)/cts/$(TOP_NAME).odb flow/$(TOP_NAME)/grt.tcl $(TOP_REPORTS) tools/check_log.sh $(TOP_COMMON) FORCE
 	$(content_stamp)
 $(TOP_DIR)/grt/$(TOP_NAME).odb: $(TOP_DIR)/stamps/grt
 	$(call top_stage,grt,$(TOP_DIR)/cts/$(TOP_NAME).odb,flow/$(TOP_NAME)/grt.tcl,CLOCK_TREE_BUILT=1)
+	GRT_FULL_PCT=$(TOP_GRT_FULL_PCT) $(PNR_LOG_CHECK) $(TOP_DIR)/grt/grt.log
 	cat $(TOP_DIR)/grt/summary.rpt
 
 # detailed route, fillers and the antenna check
 $(TOP_NAME)-route: $(TOP_DIR)/route/$(TOP_NAME).odb
-$(TOP_DIR)/stamps/route: $(TOP_DIR)/grt/$(TOP_NAME).odb flow/$(TOP_NAME)/route.tcl $(TOP_COMMON) FORCE
+$(TOP_DIR)/stamps/route: $(TOP_DIR)/grt/$(TOP_NAME).odb flow/$(TOP_NAME)/route.tcl tools/check_log.sh $(TOP_COMMON) FORCE
 	$(content_stamp)
 $(TOP_DIR)/route/$(TOP_NAME).odb: $(TOP_DIR)/stamps/route
 	$(call top_stage,route,$(TOP_DIR)/grt/$(TOP_NAME).odb,flow/$(TOP_NAME)/route.tcl,CLOCK_TREE_BUILT=1)
+	$(PNR_LOG_CHECK) $(TOP_DIR)/route/route.log
 	cat $(TOP_DIR)/route/route.rpt
 
 # last repairs on the routed top, on extracted wires, with both corners, then the hold buffers behind sym_ready
@@ -132,21 +139,23 @@ $(TOP_DIR)/route/$(TOP_NAME).odb: $(TOP_DIR)/stamps/route
 $(TOP_NAME)-eco: $(TOP_DIR)/eco/$(TOP_NAME).odb
 $(TOP_DIR)/stamps/eco: $(TOP_DIR)/route/$(TOP_NAME).odb flow/$(TOP_NAME)/eco.tcl flow/$(TOP_NAME)/extract.tcl \
                        flow/$(TOP_NAME)/port_hold.tcl \
-                       $(TOP_COMMON) FORCE
+                       tools/check_log.sh $(TOP_COMMON) FORCE
 	$(content_stamp)
 $(TOP_DIR)/eco/$(TOP_NAME).odb: $(TOP_DIR)/stamps/eco
 	$(call top_stage,eco,$(TOP_DIR)/route/$(TOP_NAME).odb,flow/$(TOP_NAME)/eco.tcl,CLOCK_TREE_BUILT=1)
 	$(call top_stage,eco,$(TOP_DIR)/eco/$(TOP_NAME).odb,flow/$(TOP_NAME)/port_hold.tcl,CLOCK_TREE_BUILT=1 CORNER=ff,_ff)
 	$(call top_stage,eco,$(TOP_DIR)/eco/$(TOP_NAME).odb,flow/$(TOP_NAME)/eco.tcl,CLOCK_TREE_BUILT=1 CORNER=ss,_ss)
+	$(PNR_LOG_CHECK) $(TOP_DIR)/eco/eco.log $(TOP_DIR)/eco/eco_ff.log $(TOP_DIR)/eco/eco_ss.log
 	cat $(TOP_DIR)/eco/eco.rpt
 
 # final database, netlist, parasitics and reports
 $(TOP_NAME)-final: $(TOP_DIR)/final/$(TOP_NAME).odb
 $(TOP_DIR)/stamps/final: $(TOP_DIR)/eco/$(TOP_NAME).odb flow/$(TOP_NAME)/final.tcl flow/$(TOP_NAME)/extract.tcl \
-                         $(TOP_REPORTS) $(TOP_COMMON) FORCE
+                         $(TOP_REPORTS) tools/check_log.sh $(TOP_COMMON) FORCE
 	$(content_stamp)
 $(TOP_DIR)/final/$(TOP_NAME).odb: $(TOP_DIR)/stamps/final
 	$(call top_stage,final,$(TOP_DIR)/eco/$(TOP_NAME).odb,flow/$(TOP_NAME)/final.tcl,CLOCK_TREE_BUILT=1)
+	$(PNR_LOG_CHECK) $(TOP_DIR)/final/final.log
 	cat $(TOP_DIR)/final/summary.rpt
 $(TOP_DIR)/final/$(TOP_NAME).def $(TOP_DIR)/final/$(TOP_NAME).v: $(TOP_DIR)/final/$(TOP_NAME).odb ;
 
