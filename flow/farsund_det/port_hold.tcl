@@ -7,16 +7,15 @@ source flow/farsund_det/extract.tcl
 # hold buffers on the symbol port, trimmed at FF alone
 # The repairs count the port budgets from another register than sign-off and the flat check, and pad both sides of
 # the symbol port with hold buffers that cost about 2.3 times their FF delay in setup at SS. Buffers go while the
-# hold slack that they leave in this session stays at the figure given for each side. On the 1.2 layout, with the
-# same buffers in place:
-# - from sym_ready to its register this session read 28.8 ps, sign-off 8.5 ps and the flat check 3.5 ps, so the
-#   path keeps 41 ps here;
-# - into the symbol outputs this session read 8.7 ps, the flat check 40.9 ps and an OpenROAD session on sign-off's
-#   FF parasitics 63.7 ps, since the layout tool times an output's minimum delay from a register that reaches the
-#   clock about 50 ps later than sign-off's reference. The outputs keep -12 ps here, which is 20 ps in the flat
-#   check's reading and over 40 ps in sign-off's.
-set ready_keep 41.0
-set output_keep -12.0
+# hold slack that they leave in this session stays at the figure given for each side, which is 13 ps (the hold
+# target of 5 ps and the ECO's margin of 8 ps) plus the most by which this session reads the side above sign-off
+# or the flat check. With the clock of revision 1.3, on one layout with the same buffers in place (run r24):
+# - from sym_ready to its register this session read 29.3 ps, sign-off 37.0 ps and the flat check 39.2 ps, so the
+#   path keeps 5.5 ps here;
+# - into the symbol outputs this session read 57.4 ps, sign-off 51.6 ps and the flat check 51.4 ps, so the
+#   outputs keep 19 ps here.
+set ready_keep 5.5
+set output_keep 19.0
 extract_wires [file join $out_dir port_hold.spef]
 
 # slack of the worst hold path through the given options, and the hold buffers on it with their delays
