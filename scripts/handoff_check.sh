@@ -96,6 +96,13 @@ negative=$(awk -F'\t' '{ for (column = 5; column <= 8; column++) if ($column + 0
 # the 1.2 layouts read no port but the two reset pins more than 0.44 ps better than their netlists, at either
 # level, mode or corner. A port read better by more than 0.5 ps, or timed in one view alone, fails.
 tolerance=0.5
+
+# The top's reset pins are bounded by set_max_delay with -ignore_clock_latency, which a timing model can only
+# count from its clock pin, so its arcs credit them with the clock's insertion delay. They are left out of this
+# comparison, and integration takes their bound from the netlist.
+unmodelled="core_rst_n ring_rst_n"
+echo "hand-off check: not compared between the top's model and netlist: $unmodelled (a maximum delay that ignores"
+echo "clock latency, which no model carries; integration times these pins from the netlist)"
 : > "$out/models.tsv"
 for level in farsund_det det_tile; do
   for mode in func shift; do
@@ -103,9 +110,11 @@ for level in farsund_det det_tile; do
       netlist_ports=$out/${level}_netlist_${mode}_${corner}_ports.tsv
       model_ports=$out/${level}_model_${mode}_${corner}_ports.tsv
       [ -s "$netlist_ports" ] && [ -s "$model_ports" ] || fail "no port slacks of $level $mode $corner"
-      awk -F'\t' -v OFS='\t' -v level=$level -v mode=$mode -v corner=$corner '
+      awk -F'\t' -v OFS='\t' -v level=$level -v mode=$mode -v corner=$corner -v unmodelled="$unmodelled" '
+        BEGIN { if (level == "farsund_det") { split(unmodelled, names, " "); for (name in names) skip[names[name]] = 1 } }
         NF != 3 { print "unparsed line in " FILENAME ": " $0 > "/dev/stderr"; bad = 1; exit }
         NR == FNR { setup[$1] = $2; hold[$1] = $3; ports++; next }
+        $1 in skip { seen++; next }
         !($1 in setup) { print "no port " $1 " in the netlist" > "/dev/stderr"; bad = 1; exit }
         {
           seen++
