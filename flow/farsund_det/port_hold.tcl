@@ -33,13 +33,13 @@ proc hold_path {args} {
     list $slack $buffers
 }
 
-# the buffers nearest the end go while the slack that they leave stays at the keep
+# the buffers nearest the end go, each one whose removal leaves the slack at the keep
 proc trim {slack buffers keep} {
     set removed {}
     set left $slack
     foreach item [lreverse $buffers] {
         lassign $item name delay
-        if {$left - $delay < $keep} break
+        if {$left - $delay < $keep} continue
         lappend removed $name
         set left [expr {$left - $delay}]
     }
