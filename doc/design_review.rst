@@ -242,3 +242,90 @@ The reviewers also worked these cases through and found that they hold:
   that the port leaves inside, after uncertainty and derate
 * the top's own cells at synthesis, about 15,800 of at most 24,000
 * hold in 1.0, above the revision's target of +5 ps at FF
+
+Revision 1.3
+------------
+
+Revision 1.3 takes the hold buffers of release 1.2 off at their causes. A
+reviewer working alone from the requirements, the revision's plan and the
+1.2 release's documents, flow and records showed the five faults below. The
+trials are recorded in run r24, and the release run is r26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The symbol port's hold trim kept figures read in the layout tool's
+       session (41 ps from ``sym_ready``, -12 ps into the outputs), which
+       were safe only because that session's port reference sat about 32 ps
+       (flat) and 50 ps (sign-off) later than the others at FF. With the
+       taps balanced that offset shrinks, so the outputs would read about
+       -2 ps in the flat check and the top's worst setup, from
+       ``sym_ready``, would fall from +64.2 to about +21 ps, with nothing
+       failing before sign-off.
+     - high
+     - The keeps were measured again on the 1.3 tree against sign-off's and
+       the flat check's readings: 13 ps (the hold target and the ECO's
+       margin) plus the most by which the layout session reads a side above
+       the other two, 5.5 ps from ``sym_ready`` and 19 ps into the outputs
+       (r24). The trim takes each buffer from the end whose removal leaves
+       the keep.
+     - Sign-off's setup at SS and hold at FF and the flat check on the
+       symbol port in r26; the ECO's record of the trim.
+   * - H2
+     - Each chain's last flop drives a ``scan_out`` port with an output
+       budget in the functional mode, so sign-off counts it as a port
+       register. A chain ordered by clock branch that ends in the Gram write
+       gate group (65.2 ps after the mean at SS in 1.2) would break the
+       44.45 ps bound.
+     - high
+     - Each chain ends on the leaf of its flops whose clock comes nearest
+       the mean of the registers, and the clock gates are brought to their
+       tap's mean. The chain report lists each chain's last flop with its
+       offset from the mean at SS and FF.
+     - Sign-off's clock check at the port registers at SS, TT and FF in
+       r26; the chain report of the clock tree stage.
+   * - H3
+     - A lock-up latch would stop the project's chain tracers and fail
+       sign-off's structure check unless an allowance listed it.
+     - medium
+     - No chain has a lock-up latch. Ordered by the tree, a chain crosses
+       between leaves 8 to 30 times, and those hops take 65 hold buffers at
+       the top and 7 in a tile, so the tracers, the structure check and the
+       allowances stay as in 1.2.
+     - The scan shift check through every chain and sign-off's structure
+       check in r26.
+   * - H4
+     - The top's timing models were written with the functional
+       constraints only, so the shift mode's scan paths were missing from
+       them, and a check that fails on an optimistic model would fail there
+       whatever the extraction.
+     - medium
+     - A model for each mode and corner of both levels, on the hand-off
+       SPEF, compared with the netlist port by port within 0.5 ps, the
+       interpolation error measured with ideal ramps. The top's reset pins,
+       bounded by a maximum delay that ignores clock latency, are left out
+       of the comparison with that reason. Buffers at the clock pins and at
+       the top's scan and ring inputs keep the pin nets that a model lumps
+       short.
+     - The hand-off check, its damaged copies (one with an optimistic
+       model) and the comparison in r26.
+   * - H5
+     - The targets did not follow from the causes named: the tile's 271
+       buffers before data inputs matched its 260 timed input pins, which
+       no named cause touched, and the top's per-unit split counted data and
+       scan inputs together against 2,559 data-input buffers.
+     - medium
+     - The tile's earliest input arrivals are derived again from what the
+       top delivers at FF in flat timing, less 10 ps for skew between the
+       trees (`Farsund-DET specification`, section Port budgets). The
+       report of hold buffers counts each buffer once by class, and labels
+       the unit split as data and scan inputs together.
+     - The hold buffer counts by class in r23 and r26; flat timing's hold
+       and the top's sign-off at FF through the tile's view in r26.

@@ -295,19 +295,32 @@ VSS bumps offset by 25 um.
 Clocks, scan and power
 ----------------------
 
-``core_clk`` enters at the middle of the south edge, rises through the
-channel between columns 3 and 4 and runs both ways along the spine to a tap
-at each column pair. Each tile's own tree starts at its clock pin on the
-spine edge. The top's registers are balanced against each tile's insertion
-delay as its timing view gives it. ``ring_clk`` has its own small tree near
-the ring node.
+``core_clk`` enters at the middle of the south edge, meets a buffer beside
+its pin, rises through the channel between columns 3 and 4 and runs both
+ways along the spine to a tap at each column pair. Each tile's own tree
+starts at a buffer beside its clock pin on the spine edge. The top's
+registers are balanced against each tile's insertion delay as its timing
+view gives it, and section Clock schedule gives the branches that are
+scheduled apart from that balance. ``ring_clk`` has its own small tree near
+the ring node, also behind a buffer at its pin.
 
-Every register is a scan flop. The tile has five chains of about 398 flops,
-stitched by location after global placement. The top has sixteen chains of
-its own: chains 80 to 94 hold the core domain's flops (about 390 each) and
-chain 95 the ring domain's (370). No chain mixes clocks or ends on the first
-stage of a synchronizer. Clock gates are ICGx1 cells behind
-``det_clock_gate``, with their test enable on ``scan_en``.
+Every register is a scan flop. Global placement stitches the chains by
+location, and once each level's clock tree is built they are stitched again
+in the tree's order: each clock's scan flops are listed leaf buffer by leaf
+buffer, walking the tree depth first from the clock pin with the nearest
+branch next, and cut into the same chains. A hop between two flops of one
+leaf shares the whole clock path but the last wire, so it needs no hold
+buffer, and a chain crosses between leaves only about 10 to 30 times. Each
+chain ends on the leaf of its flops whose clock comes nearest the mean of
+the registers, because its ``scan_out`` has an output budget in the
+functional mode. The tile has five chains of 397 and 398 flops. The top has
+sixteen chains of its own: chains 80 to 94 hold the core domain's flops (384
+to 396 each) and chain 95 the ring domain's (370). No chain mixes clocks or
+ends on the first stage of a synchronizer, and no chain has a lock-up
+latch: the hops between leaves take a few hold buffers (65 at the top, 7 in
+a tile in the 1.3 layouts), where a latch would cost as much area. Clock
+gates are ICGx1 cells behind ``det_clock_gate``, with their test enable on
+``scan_en``.
 
 The static IR budget of 3% per rail is split as 2% for the top and 1% inside
 a tile, because the drops add. LVT is the main threshold, and SLVT is used
@@ -321,8 +334,29 @@ so a path across the tile's edge runs from a register of one level to a
 register of the other. The top's broadcast register sits in the spine and
 its wire crosses a channel of up to 200 um, so each side of the edge gets
 40% of the period (356 ps) as its outside delay, and the remaining 20% is
-left to skew between the two clock trees. The earliest arrival at a tile
-input is taken as 15 ps.
+left to skew between the two clock trees.
+
+The earliest arrival at a tile input is what the top delivers at FF,
+counted from the mean clock arrival of the tile's registers, less 10 ps for
+skew between the two trees. Flat timing of the release 1.2 layouts gave the
+smallest arrivals by port group, over all sixteen tiles:
+
+=============================== ============== ==============
+inputs                          delivered (ps) budget (ps)
+=============================== ============== ==============
+``row_data``                    34.1           24
+``bcast_*``                     50.4           40
+``core_rst_n``                  77.2           40
+``tile_index`` (tied)           none           40
+``scan_in``                     6.7            0
+=============================== ============== ==============
+
+``core_rst_n`` and the tied ``tile_index`` take the operands' figure. The
+top's scan ports reach the tile's ``scan_in`` pins through an input buffer
+and a wire, so their budget is 0. The top is held to these budgets by its
+sign-off, which times each tile by its view, and by the flat timing check
+of both levels. In release 1.2 every input was taken at 15 ps, which put
+one or two hold buffers before each of the tile's 260 pin registers.
 
 The symbol port leaves 311 ps of the period inside the top (578 ps outside),
 from which 27 ps of uncertainty and the 5% derate of the unshared clock paths
@@ -342,6 +376,45 @@ output buffer at the pin        50          46
 
 That is 210 ps of the 311, and leaves room for a hold buffer or two where FF
 asks for them (29 ps each at SS in r17).
+
+Clock schedule
+--------------
+
+The top's taps and tiles are balanced at SS, each tap by delay buffers
+ahead of it. A few branches leave the trunk on buffers of their own, beside
+the trunk net that they join, so that their wires load the buffer and not
+the trunk. Each is scheduled to a mean arrival at SS, and the layout keeps
+the net of its tap's tree or of the delay buffers ahead of the tap that
+brings it nearest, with the buffer's size trimming what is left. The figures
+of the 1.3 layout are those of the clock tree stage's ``balance.rpt``.
+
+=============================== ======================= ====================
+branch                          scheduled at SS         1.3 layout at SS
+=============================== ======================= ====================
+clock gates whose registers     the ungated mean of     within 12 ps of it
+came over 12 ps late            their tap
+Gram and MF input port          20 ps ahead of their    20.8 ps ahead
+registers (223)                 tap
+Gram SRAMs (8)                  50 ps ahead of their    50.3 to 52.0 ps ahead
+                                tap
+iterate and MF register         100 ps ahead of their   85.7 to 106.4 ps ahead
+files (6)                       tap
+=============================== ======================= ====================
+
+The SRAMs hold their inputs for 50 ps, which the write registers' clock to
+output and wires met only with hold buffers while both clocks came
+together. Their write paths (data, address and enables) have setup to spare:
+in release 1.2 the worst Gram write path had +108.8 ps and the register
+files' inputs +297.5 ps at SS. The same clock launches the read data, whose
+paths gain what the writes give, and whose clock to output of 218 ps (196 ps
+with the SRAMs' 10% derate) leaves their hold met at every corner. The input
+port registers hold their pins against a minimum input delay of 0 from the
+mean clock, and the derate of their whole clock path, which shares nothing
+with the reference register's, asked about 50 ps of hold buffers at FF on
+each of them. Sign-off bounds every port register to 44.45 ps of the port
+registers' mean, and these are about half of them, so 20 ps is about as far
+ahead as they can go. The paths from them to the next registers have logic
+and a wire, and lose as much.
 
 SRAM input transitions
 ----------------------
@@ -386,4 +459,7 @@ limits. Later changes to either go through an ECO. Revision 1.2 keeps the
 RTL of 1.1 and changes the constraints and the layout: the transition limit
 of 227 ps with the tile's outputs timed at 15 fF (section SRAM input
 transitions), and the write registers midway between their SRAMs (section
-Top floorplan).
+Top floorplan). Revision 1.3 keeps the RTL of 1.1 and changes the clock and
+the chains: the chains in the tree's order, the branches of section Clock
+schedule, buffers at the clock pins, and the tile's earliest input
+arrivals of section Port budgets.
