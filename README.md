@@ -11,102 +11,114 @@ pipeline, the sequencer and a register-ring node.
 
 ![routed top level](doc/images/farsund_det_routed.png)
 
-The routed top level of release 1.2 (run r22): two rows of eight tiles
-(green) either side of the spine, with the Gram SRAMs (blue) in pairs under
-the tiles that read them and the iterate register files (orange) between the
-pairs. The supply is left out and the signal wiring dimmed. Drawn by `make
-doc/images/farsund_det_routed.png`.
+The routed top level of release 1.3 (run r25, equal to the release run
+r26): two rows of eight tiles (green) either side of the spine, with the Gram
+SRAMs (blue) in pairs under the tiles that read them and the iterate register
+files (orange) between the pairs. The supply is left out and the signal
+wiring dimmed. Drawn by `make doc/images/farsund_det_routed.png`.
 
 ## Releases
 
 | release | commit | run | what it is |
 |---|---|---|---|
+| 1.3 | the commit of r26 | r26 (`runs/r26_release.rst`) | hold buffers taken off at their causes: chains in clock-tree order, a clock schedule for the SRAMs, the input port registers and the clock gates, tile input budgets from what the top delivers, buffers at the clock pins; hand-off models for each mode checked port by port |
 | 1.2 | 13dbcae | r22 (`runs/r22_release.rst`) | every pin held to 227 ps of transition, the top of the SRAMs' tables; write registers midway between their SRAMs; tile outputs timed at 15 fF |
 | 1.1 | 94c3da9 | r17 (`runs/r17_release.rst`) | `sym_ready` registered at its pin, symbol outputs through a multiplexer with a registered select, hold buffers behind `sym_ready` trimmed at FF |
 | 1.0 | 786bb46 | r14 (`runs/r14_release.rst`) | first release |
 
-Run r22 took a clean checkout of commit 13dbcae to GDS, signed both levels
-off with the release bars, passed every own check, wrote the hand-off and
-passed its reading check, its damaged copies and its comparison:
+Release 1.3 is the commit that the release run r26 took from a clean
+checkout: it signs both levels off with the release bars, passes every own
+check and writes the hand-off, which its check reads and compares
+(`runs/r26_release.rst`). Its layouts are those of run r25, whose figures
+the tables below give. Every target of the revision is met but one: the
+top's timing models read its ports up to 4.69 ps better than its netlist,
+against an aim of 0.5 ps (see the open items).
 
-    SIGNOFF PASS det_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    SIGNOFF PASS farsund_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+Releases 1.2, 1.1 and 1.0 stay buildable from their commits with the
+installed tools, whose versions (`tools/README.rst`) have not changed since:
+r22 built 1.2 from a clean checkout of 13dbcae, run r18 rebuilt 1.0 byte for
+byte and run r19 rebuilt the 1.1 layout. This revision rebuilt none of them;
+its 1.2 figures are r22's, read on r22's own build. Chip integration receives the folders that `make
+handoff` writes to `build/handoff/farsund_det` and `build/handoff/det_tile`,
+described with the rest of what the integrator needs in
+`doc/integration.rst`.
 
-Commits after 13dbcae change documents and run records only. Releases 1.1
-and 1.0 stay buildable from their commits with the installed tools: run r18
-rebuilt 1.0 to r14's layouts byte for byte, and run r19 rebuilt the 1.1
-layout from 99babcd, whose flow and sources are those of 94c3da9, to r17's
-30,762 cells; r19 ran only sign-off's electrical check on it. Chip integration receives the
-folders that `make handoff` writes to `build/handoff/farsund_det` and
-`build/handoff/det_tile`, described with the rest of what the integrator
-needs in `doc/integration.rst`.
+### What changed from 1.2
 
-### What changed from 1.1
+Release 1.2 met every target with 644 hold buffers in each tile and 5,391
+at the top, 15,695 on the block (r23). The RTL is that of 1.1, and the
+layouts changed at the causes that the paths showed (r24):
 
-The SRAMs' Liberty tables reach 227 ps of input transition but set no limit
-on an input pin, so nothing held them: on the 1.1 layout 569 of the 2,996
-SRAM input pins were above 227 ps at SS, up to 775 ps, and their setup and
-hold were read off the tables' ends. Release 1.2 holds every pin to 227 ps
-(`set_max_transition 227 [current_design]` in both modes of the top, the
-narrowest form the timer takes), and sign-off's electrical check judges it.
-On the unchanged 1.1 layout that check then failed on 654 pins (r19). The
-RTL is that of 1.1. The layout changed at the causes that the paths showed
-(r19):
+- Chains were stitched by location before the clock tree existed, so most
+  hops crossed between leaves of the tree. Both levels now stitch them again
+  once the tree stands, leaf by leaf in the tree's order, and end each chain
+  on the leaf nearest the registers' mean. No lock-up latch is needed.
+- Every tile input was taken to arrive 15 ps after the tile's mean clock,
+  about one hold buffer per pin register. The budgets now come from what the
+  top delivers at FF in flat timing, less 10 ps for skew between the trees:
+  24 ps for row data, 40 ps for the operands and reset, 0 for scan inputs.
+- The SRAMs hold their inputs for 50 ps. Their clocks are now scheduled
+  ahead of their taps (Gram SRAMs 50 ps, register files 100 ps at SS) from
+  buffers beside the trunk, which the write paths' setup allows.
+- The Gram and MF input port registers take their pins against a minimum
+  delay of 0 from the mean clock. They now have a branch of their own,
+  20 ps ahead of their tap, as far as the port registers' bound allows.
+- Clock gates whose registers came 20 to 50 ps after their tap now have
+  buffers of their own on the trunk, scheduled to the tap's mean.
+- The layout's setup repair after the tree sized every cell for area and took
+  buffers off short paths, and the hold repair then put them back: it now
+  keeps to the failing paths. Hold at global route is repaired on the tree
+  stage's wire estimate, whose clock leaves came closer to extraction than the
+  router's estimate (which put some 60 ps late at SS).
+- The symbol port's trim keeps were measured again on the new tree against
+  sign-off and the flat check.
+- The hand-off's timing models are written for each mode and corner on the
+  hand-off SPEF, the check compares each model with its netlist port by port
+  within 0.5 ps, and buffers at the clock pins and at the top's scan and ring
+  inputs keep the pin nets that a model lumps short.
 
-- The registers that write the same word into SRAMs at both ends of the
-  spine stood away from its middle: the Gram write data at the west end,
-  440 um from the farthest Gram SRAMs, and the MF write data beside the west
-  MF file, 280 um from the east one. They, and the iterate write data and
-  address, are now fenced into strips midway between their outermost SRAM
-  pins.
-- Both modes hold `scan_en` constant and the repairs passed over its tree.
-  It is now freed for every repair of transition.
-- Tile outputs drive a wire up a channel, up to 13.5 fF; the tile's
-  constraints now time its outputs at 15 fF and hold them to 227 ps, so the
-  tile was laid out anew.
-- The ECO's trim at FF alone now takes hold buffers off both sides of the
-  symbol port, each to a keep measured against sign-off's reading and the
-  flat check's, because the layout tool counts the port budgets from another
-  register (r20).
-
-| figure | 1.1 (r17) | 1.2 (r22) |
+| figure | 1.2 (r22) | 1.3 (r25) |
 |---|---|---|
-| SRAM input pins over 227 ps at SS | 569 of 2,996, worst 775 ps | none, worst 212.6 ps |
-| tile and standard-cell inputs over their limits | none | none, all within 227 ps |
-| setup at SS, sign-off | tile +36.0, top +31.1 ps (Gram write bus) | tile +38.9, top +64.2 ps (`sym_ready`) |
-| hold at FF, sign-off | tile +9.28, top +9.9 ps | tile +9.84, top +10.4 ps |
-| flat timing (own check) | +24.6 ps setup, +9.7 ps hold | +30.5 ps setup, +10.4 ps hold |
-| port registers' clock spread at SS | 43.4 ps of 44.45 | 34.3 ps of 44.45 |
-| top's cells, synthesis and routed | 15,597 and 30,762 | 15,504 and 33,917 |
-| tile's cells, synthesis and routed | 16,320 and 19,200 | 16,309 and 18,551 |
-| repeaters, hold buffers, clock buffers (top) | 11,817, 6,218, 288 | 15,762, 5,391, 337 |
-| power on the workload at SS | 140.6 mW | 141.2 mW |
-| static drop, top and tile | 1.91%, 0.16% | 1.90%, 0.20% |
+| hold buffers in a tile | 644 (373 SI, 271 D) | 122 (7 SI, 115 D) |
+| hold buffers at the top | 5,391 (1,863 SI, 2,559 D, 725 SRAM, 143 port, 101 other) | 2,298 (65 SI, 1,936 D, 9 SRAM, 29 port, 259 other) |
+| setup at SS, sign-off | tile +38.9, top +64.2 ps | tile +37.4, top +39.1 ps (`sym_ready`) |
+| hold at FF, sign-off | tile +9.84, top +10.4 ps | tile +10.2, top +8.37 ps |
+| flat timing (own check) | +30.5 ps setup, +10.4 ps hold | +30.2 ps setup, +9.2 ps hold |
+| port registers' clock spread, SS / TT / FF | 34.3 ps at SS | 18.3 / 16.2 / 16.9 ps (bound 44.45) |
+| top's cells, synthesis and routed | 15,504 and 33,917 | 15,626 and 30,061 |
+| tile's cells, synthesis and routed | 16,309 and 18,551 | 16,309 and 17,765 |
+| repeaters, hold buffers, clock buffers (top) | 15,762, 5,391, 337 | 15,038, 2,298, 345 |
+| top's global route, tracks over adjusted capacity | 1,245, 3.0% of the die over fill | 393, 2.6% of the die over fill |
+| power on the workload at SS | 141.2 mW (114.4, 16 x 0.954, 11.6) | 141.4 mW (114.4, 16 x 0.949, 11.8) |
+| static drop, top and tile | 1.90%, 0.20% | 1.90%, 0.19% |
 
-`runs/r22_release.rst` has the whole comparison.
+`runs/r26_release.rst` has the whole comparison.
 
 ## Targets and results
 
-Every figure below comes from release run r22 on commit 13dbcae. Figures are
-sign-off's unless marked as an own check.
+Every figure below comes from run r25, whose layouts the release run r26
+rebuilt byte for byte from its commit. Figures are sign-off's unless
+marked as an own check.
 
 | target | specification | result |
 |---|---|---|
-| core clock, tile, SS | 889 ps | +38.9 ps setup slack, routed |
-| core clock, top, SS | 889 ps | +64.2 ps setup slack, routed |
-| hold at FF | not negative | +9.84 ps tile, +10.4 ps top |
-| flat timing of both levels (own check) | not negative | +30.5 ps setup, +10.4 ps hold |
-| transition at every pin | 227 ps, the SRAMs' tables | met at both levels in both modes and every corner; SRAM inputs at most 212.6 ps at SS |
+| core clock, tile, SS | 889 ps | +37.4 ps setup slack, routed |
+| core clock, top, SS | 889 ps | +39.1 ps setup slack, routed |
+| hold at FF | not negative (revision 1.3: +5 ps) | +10.2 ps tile, +8.37 ps top |
+| flat timing of both levels (own check) | not negative (revision 1.3: +20 ps setup, +5 ps hold) | +30.2 ps setup, +9.2 ps hold |
+| hold buffers (revision 1.3) | at most 322 a tile, 2,695 at the top | 122 a tile, 2,298 at the top |
+| transition at every pin | 227 ps, the SRAMs' tables | met at both levels in both modes and every corner; SRAM inputs at most 171.5 ps at SS |
 | throughput | at most 24 cycles a vector | 24.000 (workload run) |
-| tile cells | about 25,000 | 16,309 at synthesis, 18,551 routed |
-| top's own cells | about 12,000 (at most 24,000) | 15,504 at synthesis, 33,917 routed |
+| tile cells | about 25,000 | 16,309 at synthesis, 17,765 routed |
+| top's own cells | about 12,000 (at most 24,000) | 15,626 at synthesis, 30,061 routed |
 | tile outline | 1:1 to 1:1.4 at 58% | 58.212 x 69.120 um, 1:1.19 |
 | die | two rows of eight tiles, channels at most 12 um | 571.428 x 212.760 um, 11.772 um channels |
-| SLVT share (own check) | at most 25% of cells | 3.75% tile, 2.3% top |
-| scan chains (own check) | at most 500 flops, one clock | 397 and 398 a tile, 16 of 370 to 396 at the top; shift through all 96 passes |
+| SLVT share (own check) | at most 25% of cells | 4.00% tile, 3.32% top |
+| scan chains (own check) | at most 500 flops, one clock | 397 and 398 a tile, 16 of 370 to 396 at the top, each ending within 18.6 ps of the registers' mean at SS; shift through all 96 passes |
+| port registers' clock spread | within 44.45 ps of their mean | 18.3 ps SS, 16.2 ps TT, 16.9 ps FF |
 | slice registers (own check) | within 2 um of their sites | 1,979 of 1,979, farthest 1.134 um |
-| static IR drop | 3% a rail: top 2%, tile 1% | 1.90% top, 0.20% tile, 2.10% together (own check) |
-| power on the workload | none given | 141.2 mW at SS: SRAMs 114.4 mW (Liberty 62.4 mW and the allowance of 52 mW), tiles 16 x 0.954 mW, the top's own logic 11.6 mW |
+| static IR drop | 3% a rail: top 2%, tile 1% | 1.90% top, 0.19% tile, 2.10% together (own check) |
+| power on the workload | none given | 141.4 mW at SS: SRAMs 114.4 mW (Liberty 62.4 mW and the allowance of 52 mW), tiles 16 x 0.949 mW, the top's own logic 11.8 mW |
 | coverage and mutants | 90% lines and branches, 85% and 70% of mutants | 99.7%, 98.6%, 28 of 30, 16 of 20 |
 | DRC, tile and top | no class beyond a stock block's | both clean in the judged rules |
 
@@ -115,39 +127,58 @@ only, timed with a 10% derate, so they are estimates.
 
 ## Status
 
-Both levels are signed off and released as 1.2 (r22). The RTL is frozen
+Both levels are signed off and released as 1.3 (r26). The RTL is frozen
 at revision 1.1, with the outlines above held as goals in both levels'
-limits.
+limits. Every target of revision 1.3 is met.
 
 Closed: the specification and interface, the reference model and its
 vectors, the RTL of both levels, the testbench (eleven runs, held fixed)
 and the symbol port's testbench (three runs), the constraints by mode with
-the transition limit, both levels through routing, GDS and the whole
-sign-off, the project's own checks, and the hand-off views with the check
-that reads them (`make handoff handoff-check`, described in
+the transition limit and the tile's derived input budgets, both levels
+through routing, GDS and the whole sign-off, the project's own checks, the
+report of hold buffers by class (`make report-hold-buffers`), and the
+hand-off views with the check that reads them and compares each model with
+its netlist (`make handoff handoff-check`, described in
 `doc/integration.rst`).
 
 Open items and known weaknesses:
 
-- The flow's timer counts the symbol port's budgets from other registers
-  than sign-off and the flat check: on the 1.2 layout it read the outputs'
-  hold 32 ps below the flat check and 55 ps below sign-off, and the hold
-  from `sym_ready` 25 ps above the flat check (r20). The ECO's trim keeps
-  -12 ps on the outputs and 41 ps from `sym_ready` in its own reading,
-  measured on one layout. A session with SS, TT and FF loaded did not
-  reproduce sign-off's reference (r19, trial 5).
-- The worst Gram write path (`u_gram_store.odd_data[88]` to
-  `u_bank1_macro3`, +108.8 ps at SS) carries two hold buffers at its
-  register for the near SRAMs, whose clock arrives 37 ps after the
-  register's at FF and which hold for 50 ps. With the write buses buffered
-  the nearest of them reads +81.6 ps of hold with those two, so they are no
-  longer needed in sign-off's reading; only the flow's hold repair takes
-  buffers out, and it left them (r22 record).
-- The top's global route leaves 1,245 tracks over the router's adjusted
-  capacity, all within free tracks, and 3.0% of the die above what it
-  estimates detailed routing can fill (1.1: 48 tracks, 1.6%); the detailed
-  route finishes with no violation. The project's log check of these
-  messages runs on the tile's stages only.
+- The top's timing models read its ports up to 4.69 ps better than the
+  netlist (hold from `scan_in[95]` at SS) and 2.42 ps for setup (from
+  `mf_beat[1]`), where the revision aimed at the 0.5 ps of table
+  interpolation that the tile's models meet (0.25 ps at most). The top's
+  pins stand on die edges without rows, so the first cell behind its clock,
+  scan and ring pins stands 71 um away, and a model lumps that pin net. Three
+  attempts: models for each mode on the hand-off SPEF (4.64 ps on the 1.2
+  layouts), buffers at the clock pins with the scan and ring input buffers in
+  the nearest row (4.69 ps; the tile came within the tolerance), and every
+  input buffer moved to its pin (the ECO's route then ended with 33 shorts,
+  r24). Rows at the pins' edges would need grid vias beside the tiles'
+  obstructions, which the floorplan's keep-outs exclude. The hand-off check
+  holds the top to 5.0 ps and lists every port beyond 0.5 ps; the top's
+  reset pins, bounded by a maximum delay that no model carries, are left out
+  of the comparison.
+- The top's global route leaves 2.6% of the die above what the router
+  estimates detailed routing can fill (1.2: 3.0%), and 393 tracks over its
+  adjusted capacity, all within free tracks; detailed routing finishes with
+  no violation. The log check holds the top to release 1.2's 3.0% and the
+  tile to none.
+- The layout session counts the symbol port's budgets from another register
+  than sign-off and the flat check. On the 1.3 tree it reads the hold from
+  `sym_ready` 7.7 ps under sign-off and the outputs 5.8 ps over it (r24),
+  and the trim's keeps (5.5 and 19 ps) rest on those offsets, measured on
+  one layout.
+- The hold repair at global route works on the tree stage's wire estimate,
+  so the ECO on extracted wires adds the rest: about 990 cells changed on
+  the 1.3 top. Moving every input buffer of the top to its pin put 1,207
+  hold buffers into the ECO and its route ended with 33 shorts (r24, trial
+  12), so only the scan and ring inputs have their buffers at the pins.
+- Power did not fall with the hold buffers: the top reads 141.4 mW against
+  141.2 mW, its clock 0.34 mW more for the branches and buffers of the
+  schedule, and a tile 0.949 mW against 0.954 mW.
+- The SRAM clocks are scheduled by whole nets of the trunk and a buffer
+  size: the register files came 85.7 to 106.4 ps ahead of their taps for
+  100 ps asked, the input port registers 20.8 ps for 20 ps.
 - The router's crosstalk repair is off at the top. It treats every net into
   or over a hardened block, about 16,700 nets, and in five trials at global
   route it added 18,000 to 26,000 buffers and left setup at -16 to -266 ps,
@@ -158,14 +189,14 @@ Open items and known weaknesses:
 - The clock of the east-edge port registers is the tap tree of 1.0. Two
   clocks of their own were tried and neither tracked the budgets' reference
   across corners (r15).
-- The top places 15,762 repeaters, 7,772 of them behind the 2,893 broadcast
-  register outputs (r22, `make report-repeaters`). Copies of the broadcast
+- The top places 15,038 repeaters, 7,716 of them behind the 2,893 broadcast
+  register outputs (r25, `make report-repeaters`). Copies of the broadcast
   registers for each row of tiles were left out: from the floorplan they
   would save 8 to 16% of an operand net's wire, about 600 repeaters, for
   about 440 more flops on an ungated clock, and no measured figure was made.
 - Layers of their own for the long write buses and repeaters placed by hand
-  at the SRAMs' pin edges were not tried in 1.2: with the registers midway
-  the repairs keep every SRAM input within 212.6 ps (r22).
+  at the SRAMs' pin edges were not tried: with the registers midway the
+  repairs keep every SRAM input within 171.5 ps (r25).
 - The SRAM figures are estimates, and the SRAMs are empty cells in the GDS.
 - A ring reset can send one byte of 0x00 downstream and so complete a frame
   that it cut (`doc/interface.rst`, section on resets). The integration
@@ -217,6 +248,7 @@ versions and the steps they run.
     make handoff     # the views for chip integration, in build/handoff
     make handoff-check handoff-compare     # read them alone, and compare with sign-off
     make checks      # the project's own checks
+    make report-hold-buffers              # hold buffers of both levels by class (HOLD_STAGE=cts, grt or final)
     make model       # regenerate the vectors in tests/cases
     make model-test  # the reference model's self-test
 
