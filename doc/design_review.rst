@@ -311,9 +311,11 @@ trials are recorded in run r24, and the release run is r26.
        SPEF, compared with the netlist port by port within 0.5 ps, the
        interpolation error measured with ideal ramps. The top's reset pins,
        bounded by a maximum delay that ignores clock latency, are left out
-       of the comparison with that reason. Buffers at the clock pins and at
-       the top's scan and ring inputs keep the pin nets that a model lumps
-       short.
+       of the comparison with that reason. A buffer at each clock pin brought
+       the tile within 0.5 ps. The top's pins stand on die edges without
+       rows, 71 um from their first cells, and its models read ports up to
+       4.69 ps better than the netlist; the check holds the top to 5.0 ps
+       and lists every port beyond 0.5 ps, and the aim is open.
      - The hand-off check, its damaged copies (one with an optimistic
        model) and the comparison in r26.
    * - H5

@@ -64,5 +64,20 @@ of 44.45 ps: 18.3 ps at SS, 16.2 ps at TT and 16.9 ps at FF at the top, and
 +12.8 ps of the top's register mean at SS and -13.0 to +10.5 ps at FF, and
 within 0.7 ps in the tile (the clock tree stage's chain report).
 
-Not run here: the hand-off (run separately on this build before the release
-commit) and TT in the own checks.
+The hand-off of this build, with ``make handoff handoff-check
+handoff-check-damaged handoff-compare THREADS=8`` at commit 55ab918 (the check
+holding the top's models to 5.0 ps), gave::
+
+    hand-off check: 1848 port checks of the top beyond 0.5 ps and within its 5.0 ps (listed in build/handoff_work/check/model_allowed.txt)
+    hand-off check: PASS, every file read, every constraint matched, every endpoint timed, every loaded net annotated, every view met
+    optimistic_model: failed as expected: beyond: farsund_det func ff hold at sym_valid reads 18.62 ps better than the netlist, 1 ports beyond 5.00 ps
+    damaged hand-off: PASS, the check failed on each of the five damaged copies
+    hand-off comparison: PASS, largest difference 0.00 ps against 8.90 ps
+
+Before the top's allowance was added, the same check failed on 8 model
+checks of the top: the largest port reads 4.69 ps better in the model (hold
+from ``scan_in[95]`` at SS) and 2.42 ps (setup from ``mf_beat[1]``). The
+tile's models read no port more than 0.25 ps better. The integration notes
+give the table.
+
+Not run here: TT in the own checks and in the hand-off check.

@@ -215,3 +215,30 @@ estimates and ideal clocks. Area is standard-cell area.
      - as r19
      - 0 judged markers
      - tile 2,374, top 4,639
+   * - `r23 <r23_hold_buffers_1_2.rst>`_
+     - both
+     - report of release 1.2's hold buffers by class
+     - as r22
+     - as r22
+     - as r22
+     - as r22
+     - as r22
+     - as r22
+   * - `r24 <r24_hold_trials.rst>`_
+     - both
+     - sixteen trials of revision 1.3, tree to routed layout
+     - trial 16: 0 (tile +37.4, top +39.1)
+     - 0
+     - trial 16: tile +10.2, top +8.4
+     - trial 16: 393 tracks, all within free tracks
+     - not run
+     - trial 16 as r25
+   * - `r25 <r25_record.rst>`_
+     - both
+     - sign-off of the 1.3 layouts with the record, own checks, hand-off
+     - 0 (tile +37.4, top +39.1)
+     - 0
+     - tile +10.2, top +8.37
+     - 393 tracks, all within free tracks; 2.6% of the die over fill
+     - 0 judged markers
+     - tile 2,337, top 4,384
