@@ -242,3 +242,12 @@ estimates and ideal clocks. Area is standard-cell area.
      - 393 tracks, all within free tracks; 2.6% of the die over fill
      - 0 judged markers
      - tile 2,337, top 4,384
+   * - `r26 <r26_release.rst>`_
+     - both
+     - release 1.3 and hand-off, SIGNOFF PASS at both levels
+     - 0 (tile +37.4, top +39.1)
+     - 0
+     - tile +10.2, top +8.37
+     - as r25
+     - 0 judged markers
+     - tile 2,337, top 4,384

@@ -21,15 +21,20 @@ wiring dimmed. Drawn by `make doc/images/farsund_det_routed.png`.
 
 | release | commit | run | what it is |
 |---|---|---|---|
-| 1.3 | the commit of r26 | r26 (`runs/r26_release.rst`) | hold buffers taken off at their causes: chains in clock-tree order, a clock schedule for the SRAMs, the input port registers and the clock gates, tile input budgets from what the top delivers, buffers at the clock pins; hand-off models for each mode checked port by port |
+| 1.3 | 6ea12b6 | r26 (`runs/r26_release.rst`) | hold buffers taken off at their causes: chains in clock-tree order, a clock schedule for the SRAMs, the input port registers and the clock gates, tile input budgets from what the top delivers, buffers at the clock pins; hand-off models for each mode checked port by port |
 | 1.2 | 13dbcae | r22 (`runs/r22_release.rst`) | every pin held to 227 ps of transition, the top of the SRAMs' tables; write registers midway between their SRAMs; tile outputs timed at 15 fF |
 | 1.1 | 94c3da9 | r17 (`runs/r17_release.rst`) | `sym_ready` registered at its pin, symbol outputs through a multiplexer with a registered select, hold buffers behind `sym_ready` trimmed at FF |
 | 1.0 | 786bb46 | r14 (`runs/r14_release.rst`) | first release |
 
-Release 1.3 is the commit that the release run r26 took from a clean
-checkout: it signs both levels off with the release bars, passes every own
-check and writes the hand-off, which its check reads and compares
-(`runs/r26_release.rst`). Its layouts are those of run r25, whose figures
+Run r26 took a clean checkout of commit 6ea12b6, signed both levels off
+with the release bars, passed every own check, wrote the hand-off and passed
+its reading check, its damaged copies, its comparison and the lock, in 55
+minutes (`runs/r26_release.rst`):
+
+    SIGNOFF PASS det_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS farsund_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Commits after 6ea12b6 change documents and run records only. Its layouts are those of run r25, whose figures
 the tables below give. Every target of the revision is met but one: the
 top's timing models read its ports up to 4.69 ps better than its netlist,
 against an aim of 0.5 ps (see the open items).
@@ -97,7 +102,7 @@ layouts changed at the causes that the paths showed (r24):
 ## Targets and results
 
 Every figure below comes from run r25, whose layouts the release run r26
-rebuilt byte for byte from its commit. Figures are sign-off's unless
+rebuilt byte for byte from commit 6ea12b6. Figures are sign-off's unless
 marked as an own check.
 
 | target | specification | result |
