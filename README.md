@@ -34,18 +34,20 @@ minutes (`runs/r26_release.rst`):
     SIGNOFF PASS det_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS farsund_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Commits after 6ea12b6 change documents and run records only. Its layouts are those of run r25, whose figures
-the tables below give. Every target of the revision is met but one: the
-top's timing models read its ports up to 4.69 ps better than its netlist,
-against an aim of 0.5 ps (see the open items).
+Commits after 6ea12b6 change documents and run records only. The release's
+layouts are those of run r25, whose figures the tables below give. Every
+target of the revision is met but one: the top's timing models read its ports
+up to 4.69 ps better than its netlist, against an aim of 0.5 ps (see the open
+items).
 
 Releases 1.2, 1.1 and 1.0 stay buildable from their commits with the
 installed tools, whose versions (`tools/README.rst`) have not changed since:
 r22 built 1.2 from a clean checkout of 13dbcae, run r18 rebuilt 1.0 byte for
 byte and run r19 rebuilt the 1.1 layout. This revision rebuilt none of them;
-its 1.2 figures are r22's, read on r22's own build. Chip integration receives the folders that `make
-handoff` writes to `build/handoff/farsund_det` and `build/handoff/det_tile`,
-described with the rest of what the integrator needs in
+its 1.2 figures are r22's, read on r22's own build. Chip integration
+receives the folders that `make handoff` writes to `build/handoff/farsund_det`
+and `build/handoff/det_tile`, described with the rest of what the integrator
+needs in
 `doc/integration.rst`.
 
 ### What changed from 1.2
