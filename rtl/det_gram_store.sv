@@ -1,6 +1,8 @@
 module det_gram_store (
   input  logic          clk,
   input  logic          reset_n,
+
+  input  logic          reset_early_n,
   input  logic          reset_pin_n,
   input  logic          scan_en,
 
@@ -52,8 +54,9 @@ module det_gram_store (
     .WIDTH (138)
   ) u_port (
     .clk         (clk),
-    .reset_n     (reset_n),
-    .reset_pin_n (reset_pin_n),
+    .reset_n       (reset_n),
+    .reset_early_n (reset_early_n),
+    .reset_pin_n   (reset_pin_n),
     .port_valid  (gram_valid),
     .port_ready  (gram_ready),
     .port_data   ({gram_last, gram_addr, gram_data}),

@@ -1,6 +1,8 @@
 module det_mf_in (
   input  logic        clk,
   input  logic        reset_n,
+
+  input  logic        reset_early_n,
   input  logic        reset_pin_n,
 
   input  logic        mf_valid,
@@ -36,8 +38,9 @@ module det_mf_in (
     .WIDTH (83)
   ) u_port (
     .clk         (clk),
-    .reset_n     (reset_n),
-    .reset_pin_n (reset_pin_n),
+    .reset_n       (reset_n),
+    .reset_early_n (reset_early_n),
+    .reset_pin_n   (reset_pin_n),
     .port_valid  (mf_valid),
     .port_ready  (mf_ready),
     .port_data   ({mf_release, mf_block, mf_tag, mf_beat, mf_data}),

@@ -8,6 +8,7 @@ module det_ring_node (
   input  logic         core_clk,
   input  logic         core_reset_n,
   input  logic         ring_reset_pin_n,
+  input  logic         core_reset_pin_n,
   output logic         table_valid,
   output logic         table_select,
   output logic [161:0] table0_weights,
@@ -46,6 +47,9 @@ module det_ring_node (
   logic         commit;
   logic [7:0]   read_byte;
   logic [7:0]   outgoing_byte;
+  logic         core_pin_seen_n;
+  logic [1:0]   block_reset_seen;
+  logic         block_reset;
 
   logic [161:0] weights;
   logic         node_table_valid;
@@ -149,8 +153,24 @@ module det_ring_node (
     end
   end
 
+  // Every change of the strobe is a byte to the next node, so a ring reset leaves both outputs as they were when it
+  // took effect. Only a reset of the whole block sets them low: the ring node still in reset after two ring cycles on
+  // end in which it was in reset and the core reset pin, taken into the ring domain, was low, as at start-up, where
+  // the outputs have no value yet. The two-bit record is loaded from the pins in every cycle and needs no reset of its own.
+  det_sync u_core_pin_sync (
+    .clk      (ring_clk),
+    .async_in (core_reset_pin_n),
+    .sync_out (core_pin_seen_n)
+  );
+
   always_ff @(posedge ring_clk) begin
-    if (!ring_reset_n) begin
+    block_reset_seen <= {block_reset_seen[0], !ring_reset_n && !core_pin_seen_n};
+  end
+
+  assign block_reset = !ring_reset_n && block_reset_seen == 2'b11;
+
+  always_ff @(posedge ring_clk) begin
+    if (block_reset) begin
       ring_strobe_out <= 1'b0;
       ring_data_out <= '0;
     end else if (byte_taken) begin

@@ -3,6 +3,7 @@ module det_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             reset_early_n,
   input  logic             reset_pin_n,
   input  logic             port_valid,
   output logic             port_ready,
@@ -66,12 +67,20 @@ module det_skid_buffer #(
   end
 
   // ready leaves room for the beat that can arrive in the cycle in which it falls
+  // ready also falls on reset_early_n, the reset one edge ahead, so that it is low from the edge at which the logic
+  // enters reset and no beat is taken while the logic is in reset
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       count <= 2'd0;
-      port_ready <= 1'b0;
     end else begin
       count <= count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || !reset_early_n) begin
+      port_ready <= 1'b0;
+    end else begin
       port_ready <= accepting && (count_next == 2'd0 || (count_next == 2'd1 && !port_ready));
     end
   end

@@ -3,6 +3,7 @@ module det_sym_out #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        reset_early_n,
   input  logic        reset_pin_n,
 
   input  logic        push_valid,
@@ -58,8 +59,10 @@ module det_sym_out #(
     end
   end
 
+  // the queue's valid bits and the held beat's also clear on reset_early_n, the reset one edge ahead, so that
+  // sym_valid is low from the edge at which the logic enters reset
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || !reset_early_n) begin
       occupied <= '0;
     end else begin
       occupied <= remaining | target;
@@ -73,7 +76,7 @@ module det_sym_out #(
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || !reset_early_n) begin
       held_valid <= 1'b0;
       offered <= 1'b0;
     end else if (advance) begin

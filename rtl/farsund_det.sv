@@ -54,6 +54,9 @@ module farsund_det
     .sync_out (core_reset_sync)
   );
 
+  // core_reset_n puts the core's logic in reset from the third edge after the pin falls. The registers behind
+  // gram_ready, mf_ready and sym_valid also clear on core_reset_sync, one edge ahead, so that those outputs are low
+  // from that same edge and no transfer is taken while the logic is in reset.
   always_ff @(posedge core_clk) begin
     core_reset_n <= core_reset_sync;
   end
@@ -87,6 +90,7 @@ module farsund_det
     .core_clk        (core_clk),
     .core_reset_n    (core_reset_n),
     .ring_reset_pin_n (ring_rst_n),
+    .core_reset_pin_n (core_rst_n),
     .table_valid     (table_valid),
     .table_select    (table_select),
     .table0_weights  (table0_weights),
@@ -110,6 +114,7 @@ module farsund_det
   det_mf_in u_mf_in (
     .clk           (core_clk),
     .reset_n       (core_reset_n),
+    .reset_early_n (core_reset_sync),
     .reset_pin_n   (core_rst_n),
     .mf_valid      (mf_valid),
     .mf_ready      (mf_ready),
@@ -196,6 +201,7 @@ module farsund_det
   det_gram_store u_gram_store (
     .clk                (core_clk),
     .reset_n            (core_reset_n),
+    .reset_early_n      (core_reset_sync),
     .reset_pin_n        (core_rst_n),
     .scan_en            (scan_en),
     .gram_valid         (gram_valid),
@@ -317,6 +323,7 @@ module farsund_det
   ) u_sym_out (
     .clk        (core_clk),
     .reset_n    (core_reset_n),
+    .reset_early_n (core_reset_sync),
     .reset_pin_n (core_rst_n),
     .push_valid (push_valid),
     .push_data  (push_data),

@@ -83,9 +83,10 @@ module four_state_tb;
     end
   end
 
-  // both resets at their minimum length, from time 0
+  // both resets low together from time 0 for the start-up's four ring cycles, the core's pin rising after the ring's
   initial begin
-    repeat (RESET_EDGES) @(posedge core_clk);
+    wait (ring_rst_n === 1'b1);
+    @(posedge core_clk);
     #0.1;
     core_rst_n = 1'b1;
   end
@@ -101,7 +102,8 @@ module four_state_tb;
   int unknown;
   bit functional = 1'b1;
 
-  // control outputs of each domain, sampled at its falling edge once its reset pin has risen
+  // control outputs of each domain, sampled at its falling edge once its reset has ended: the core's from its pin
+  // rising, the ring node's from the third ring edge after
   always @(negedge core_clk) begin
     if (core_rst_n === 1'b1 && functional) begin
       core_samples++;
@@ -114,8 +116,17 @@ module four_state_tb;
     end
   end
 
+  // the ring node leaves reset at the third ring edge after its pin rises, and its outputs are sampled from there
+  int ring_edges_out = 0;
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n === 1'b1) begin
+      ring_edges_out++;
+    end
+  end
+
   always @(negedge ring_clk) begin
-    if (ring_rst_n === 1'b1 && functional) begin
+    if (ring_edges_out >= 3 && functional) begin
       ring_samples++;
       if ($isunknown({ring_strobe_out, ring_data_out})) begin
         if (unknown < SHOWN) begin

@@ -48,7 +48,7 @@ reason = "the scan flops are swapped in after the floorplan and stitched by loca
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asynchronous pin, taken through the two-flop synchronizer u_core_reset_sync and used as a synchronous reset"
+reason = "asynchronous pin, taken through the two-flop synchronizer u_core_reset_sync and used as a synchronous reset, and through u_ring_node.u_core_pin_sync in the ring domain, where with the node in reset it marks a reset of the whole block, which sets the ring outputs low"
 
 [[crossing]]
 scheme = "reset"

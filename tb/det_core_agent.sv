@@ -859,7 +859,7 @@ module det_core_agent (
     end
     since_fall = posedges - fall_edge;
     since_rise = posedges - rise_edge;
-    in_reset = pin_low ? (since_fall >= 4) : (since_rise <= 2 && resets > 0);
+    in_reset = pin_low ? (since_fall >= 3) : (since_rise <= 2 && resets > 0);
     after_reset = !pin_low && resets > 0 && since_rise >= 3;
 
     if (!pin_low && resets > 0 && since_rise == 3) begin

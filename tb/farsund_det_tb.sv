@@ -168,11 +168,16 @@ module farsund_det_tb;
     join_none
   endtask
 
-  // ring outputs low while the node is in reset
+  // ring outputs unchanged while the node is in reset
+  // every change of the strobe is a byte to the next node, so after the start-up reset the node keeps both outputs as
+  // they were at the third edge after the pin fell, the last at which it can still forward a byte, until it leaves reset
   longint ring_edges = 0;
   longint ring_fall_edge = 0;
   longint ring_rise_edge = 0;
   logic   ring_pin_low = 1'b1;
+  int     ring_falls = 0;
+  logic       held_strobe;
+  logic [7:0] held_data;
 
   always @(posedge ring_clk) begin
     ring_edges++;
@@ -184,14 +189,20 @@ module farsund_det_tb;
       if (!ring_pin_low) begin
         ring_pin_low = 1'b1;
         ring_fall_edge = ring_edges;
+        ring_falls++;
       end
     end else if (ring_pin_low) begin
       ring_pin_low = 1'b0;
       ring_rise_edge = ring_edges;
     end
+    if (ring_pin_low && ring_edges - ring_fall_edge == 3) begin
+      held_strobe = ring_strobe_out;
+      held_data = ring_data_out;
+    end
     in_reset = ring_pin_low ? (ring_edges - ring_fall_edge >= 4) : (ring_edges - ring_rise_edge <= 2);
-    if (in_reset && (ring_strobe_out !== 1'b0 || ring_data_out !== 8'h00)) begin
-      fail($sformatf("in ring reset: ring_strobe_out %b ring_data_out 0x%02h, low expected", ring_strobe_out, ring_data_out));
+    if (in_reset && ring_falls > 0 && (ring_strobe_out !== held_strobe || ring_data_out !== held_data)) begin
+      fail($sformatf("in ring reset: ring_strobe_out %b ring_data_out 0x%02h, was %b 0x%02h; a change of the strobe is a byte",
+                     ring_strobe_out, ring_data_out, held_strobe, held_data));
     end
   end
 

@@ -478,9 +478,9 @@ module sym_port_tb;
     since_rise = edges - rise_edge;
 
     // The logic is in reset from the third edge after the pin falls until the third after it rises. A held beat must
-    // stand through the first two edges, may fall on the third and must be gone from the fourth.
+    // stand through the first two edges and be gone from the third.
     live = reset_seen && !pin_low && since_rise >= 3;
-    entering = reset_seen && pin_low && since_fall <= 3;
+    entering = reset_seen && pin_low && since_fall <= 2;
     quiet = reset_seen && !live && !entering;
 
     accepted = shown_valid && sym_ready === 1'b1;
@@ -499,7 +499,7 @@ module sym_port_tb;
     end
 
     // port rules
-    if ((live || entering) && shown_valid && !accepted && !(entering && since_fall == 3 && sym_valid === 1'b0)) begin
+    if ((live || entering) && shown_valid && !accepted) begin
       if (sym_valid !== 1'b1 || sym_data !== shown_data || sym_beat !== shown_beat || sym_tag !== shown_tag) begin
         fail($sformatf("beat changed before it was accepted: valid %b beat %0d tag 0x%03h data %h, was beat %0d tag 0x%03h data %h",
                        sym_valid, sym_beat, sym_tag, sym_data, shown_beat, shown_tag, shown_data));

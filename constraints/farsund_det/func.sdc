@@ -92,8 +92,8 @@ set_output_delay {*}$ring_side -min 0 $ring_scan_output
 # A zero input delay gives each reset pin an arrival, without which the layout's timer leaves its bound untimed.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
-# The core reset is asynchronous at its pin and enters a two-flop synchronizer, so only the wire to the first
-# stage is bounded, to one core period.
+# The core reset is asynchronous at its pin and enters two-flop synchronizers, the core's and one in the ring node
+# that tells a reset of the whole block, so only the wires to the first stages are bounded, to one core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # An asynchronous input has no hold relation to the clock.
 set_false_path -hold -from [get_ports core_rst_n]
