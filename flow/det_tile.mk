@@ -123,7 +123,7 @@ $(TILE_DIR)/route/$(TILE).odb: $(TILE_DIR)/stamps/route
 
 # last repairs on the routed tile, on extracted wires
 $(TILE)-eco: $(TILE_DIR)/eco/$(TILE).odb
-$(TILE_DIR)/stamps/eco: $(TILE_DIR)/route/$(TILE).odb flow/$(TILE)/eco.tcl tools/check_log.sh $(TILE_COMMON) FORCE
+$(TILE_DIR)/stamps/eco: $(TILE_DIR)/route/$(TILE).odb flow/$(TILE)/eco.tcl flow/common/extract.tcl tools/check_log.sh $(TILE_COMMON) FORCE
 	$(content_stamp)
 $(TILE_DIR)/eco/$(TILE).odb: $(TILE_DIR)/stamps/eco
 	$(call tile_stage,eco,$(TILE_DIR)/route/$(TILE).odb,flow/$(TILE)/eco.tcl,CLOCK_TREE_BUILT=1)
@@ -132,7 +132,7 @@ $(TILE_DIR)/eco/$(TILE).odb: $(TILE_DIR)/stamps/eco
 
 # final database, netlist, parasitics and reports
 $(TILE)-final: $(TILE_DIR)/final/$(TILE).odb
-$(TILE_DIR)/stamps/final: $(TILE_DIR)/eco/$(TILE).odb $(TILE_DIR)/slice/sites.txt flow/$(TILE)/final.tcl \
+$(TILE_DIR)/stamps/final: $(TILE_DIR)/eco/$(TILE).odb $(TILE_DIR)/slice/sites.txt flow/$(TILE)/final.tcl flow/common/extract.tcl \
                           $(TILE_REPORTS) tools/check_log.sh $(TILE_COMMON) FORCE
 	$(content_stamp)
 $(TILE_DIR)/final/$(TILE).odb: $(TILE_DIR)/stamps/final

@@ -137,7 +137,7 @@ $(TOP_DIR)/route/$(TOP_NAME).odb: $(TOP_DIR)/stamps/route
 # last repairs on the routed top, on extracted wires, with both corners, then the hold buffers behind sym_ready
 # trimmed at FF alone, then setup with SS alone
 $(TOP_NAME)-eco: $(TOP_DIR)/eco/$(TOP_NAME).odb
-$(TOP_DIR)/stamps/eco: $(TOP_DIR)/route/$(TOP_NAME).odb flow/$(TOP_NAME)/eco.tcl flow/$(TOP_NAME)/extract.tcl \
+$(TOP_DIR)/stamps/eco: $(TOP_DIR)/route/$(TOP_NAME).odb flow/$(TOP_NAME)/eco.tcl flow/common/extract.tcl \
                        flow/$(TOP_NAME)/port_hold.tcl \
                        tools/check_log.sh $(TOP_COMMON) FORCE
 	$(content_stamp)
@@ -150,7 +150,7 @@ $(TOP_DIR)/eco/$(TOP_NAME).odb: $(TOP_DIR)/stamps/eco
 
 # final database, netlist, parasitics and reports
 $(TOP_NAME)-final: $(TOP_DIR)/final/$(TOP_NAME).odb
-$(TOP_DIR)/stamps/final: $(TOP_DIR)/eco/$(TOP_NAME).odb flow/$(TOP_NAME)/final.tcl flow/$(TOP_NAME)/extract.tcl \
+$(TOP_DIR)/stamps/final: $(TOP_DIR)/eco/$(TOP_NAME).odb flow/$(TOP_NAME)/final.tcl flow/common/extract.tcl \
                          $(TOP_REPORTS) tools/check_log.sh $(TOP_COMMON) FORCE
 	$(content_stamp)
 $(TOP_DIR)/final/$(TOP_NAME).odb: $(TOP_DIR)/stamps/final

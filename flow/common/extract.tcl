@@ -1,7 +1,8 @@
-# Extraction takes the resistance of vias from the database, where the technology LEF leaves it at zero, so the cut
-# layers get the resistances that the platform gives its estimates, as sign-off gives them. Without them the
-# extracted clock leaves read up to 16 ps faster at FF than sign-off's, and scan hops that met hold here missed it
-# there. The wires then go to the timer through a SPEF file, read for each corner, which keeps the coupling to
+# The technology LEF gives every cut 0 ohm. The layout sessions source the platform's wire values
+# (flow/common/load.tcl), which also set the cut layers' resistances in the database, so every stage's database
+# carries them; the procedure sets them again from the same values, as sign-off gives them, so that no extraction
+# rests on the order of the sessions. Without them the extracted clock leaves read up to 16 ps faster at FF than
+# sign-off's. The wires then go to the timer through a SPEF file, read for each corner, which keeps the coupling to
 # neighbours as load: handed over directly they left it out, and the long write buses to the iterate macros read
 # 40 ps faster here than at sign-off.
 proc extract_wires {spef} {

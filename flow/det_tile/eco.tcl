@@ -3,9 +3,7 @@ set out_dir $::env(STAGE_DIR)
 set block [ord::get_db_block]
 set hold_margin $::env(HOLD_MARGIN)
 
-proc extract {} {
-    extract_parasitics -ext_model_file $::env(KIT_RC_RULES) -for_timing
-}
+source flow/common/extract.tcl
 
 # setup, hold with the scan paths, and electrical misses on extracted wires
 proc misses {} {
@@ -19,7 +17,7 @@ proc misses {} {
 }
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock M4-M5
-extract
+extract_wires [file join $out_dir routed.spef]
 lassign [misses] setup hold electrical
 set report [open [file join $out_dir eco.rpt] w]
 puts $report [format "routed      setup %7.1f ps  hold %7.1f ps  electrical misses %d" $setup $hold $electrical]
@@ -70,7 +68,7 @@ if {$setup < 0 || $hold < $hold_margin / 2.0 || $electrical} {
     global_connect
     check_placement -verbose
 
-    extract
+    extract_wires [file join $out_dir repaired.spef]
     lassign [misses] setup hold electrical
     puts $report [format "after ECO   setup %7.1f ps  hold %7.1f ps  electrical misses %d  (%d cells changed)" \
         $setup $hold $electrical [llength $changed]]

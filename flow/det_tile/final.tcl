@@ -6,10 +6,9 @@ write_db [file join $out_dir $::env(TOP).odb]
 write_def [file join $out_dir $::env(TOP).def]
 write_verilog -remove_cells $::env(KIT_FILL_CELLS) [file join $out_dir $::env(TOP).v]
 
-# extracted wires
-extract_parasitics -ext_model_file $::env(KIT_RC_RULES)
-write_spef [file join $out_dir $::env(TOP).spef]
-read_spef [file join $out_dir $::env(TOP).spef]
+# extracted wires, with the cut layers' resistances
+source flow/common/extract.tcl
+extract_wires [file join $out_dir $::env(TOP).spef]
 
 # reports, and hold with the scan paths as the shift mode times them
 source flow/common/reports.tcl

@@ -18,7 +18,22 @@ set hold_margin 8
 set hold_corner [expr {"ff" in $corners}]
 set setup_margin [expr {$hold_corner ? 0 : 20}]
 
-source flow/farsund_det/extract.tcl
+source flow/common/extract.tcl
+
+# the count of the router's violations in a report, and the nets that they name
+proc route_violations {file} {
+    set count 0
+    set nets {}
+    set drc [open $file]
+    while {[gets $drc line] >= 0} {
+        if {[string match *bbox* $line]} { incr count }
+        foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+            if {$name ni $nets} { lappend nets $name }
+        }
+    }
+    close $drc
+    list $count $nets
+}
 
 # setup at SS, hold at FF with the scan paths freed, and electrical misses
 proc misses {} {
@@ -88,18 +103,33 @@ if {$setup < $setup_margin || ($hold_corner && $hold < $hold_margin) || $electri
     lassign [split $::env(SIGNAL_LAYERS) -] bottom top
     detailed_route -output_drc [file join $out_dir route_drc.rpt] -bottom_routing_layer $bottom \
         -top_routing_layer $top -verbose 1
+
+    # Where the incremental route leaves violations, mostly at the register files' M4 pins, whose ends the new wires
+    # meet at end-of-line spacing, the nets named in them lose their wires and are routed again, at most twice.
+    lassign [route_violations [file join $out_dir route_drc.rpt]] violations nets
+    for {set round 1} {$violations && $round <= 2} {incr round} {
+        puts $report [format "router violations %d on %d nets; their wires routed again (round %d)" \
+            $violations [llength $nets] $round]
+        global_route -start_incremental
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc [file join $out_dir route_drc.rpt] -bottom_routing_layer $bottom \
+            -top_routing_layer $top -verbose 1
+        lassign [route_violations [file join $out_dir route_drc.rpt]] violations nets
+    }
     filler_placement $::env(KIT_FILL_CELLS)
     global_connect
     check_placement -verbose
 
-    extract_wires [file join $out_dir repaired.spef]
-    lassign [misses] setup hold electrical
-    set violations 0
-    set drc [open [file join $out_dir route_drc.rpt]]
-    while {[gets $drc line] >= 0} {
-        if {[string match *bbox* $line]} { incr violations }
+    if {!$violations} {
+        extract_wires [file join $out_dir repaired.spef]
+        lassign [misses] setup hold electrical
     }
-    close $drc
     puts $report [format "after ECO   setup %7.1f ps  hold %7.1f ps  electrical misses %d  (%d cells changed)" \
         $setup $hold $electrical [llength $changed]]
 

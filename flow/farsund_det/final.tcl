@@ -7,7 +7,7 @@ write_def [file join $out_dir $::env(TOP).def]
 write_verilog -remove_cells $::env(KIT_FILL_CELLS) [file join $out_dir $::env(TOP).v]
 
 # extracted wires
-source flow/farsund_det/extract.tcl
+source flow/common/extract.tcl
 extract_wires [file join $out_dir $::env(TOP).spef]
 
 # reports, and hold with the scan paths as the shift mode times them

@@ -2,7 +2,7 @@ source flow/common/load.tcl
 set out_dir $::env(STAGE_DIR)
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock M4-M7
-source flow/farsund_det/extract.tcl
+source flow/common/extract.tcl
 
 # hold buffers on the symbol port, trimmed at FF alone
 # The repairs count the port budgets from another register than sign-off and the flat check, and pad both sides of
