@@ -22,38 +22,37 @@ any other layout. Each check runs on at most 4 threads.
 Checks
 ------
 
-The results below are those of run r12, a ``make signoff`` of commit c5d31b1
-from a clean checkout, on its routed tile and top, with the parasitics that
-each level's flow extracted and sign-off's figures for the drop.
+The results below are those of run r27, the ``make signoff`` of revision 1.4,
+on its routed tile and top, with the parasitics that each level's flow
+extracted and sign-off's figures for the drop.
 
 ============== ========================== ======================================== ========================================
 check          command                    pass rule                                last result
 ============== ========================== ======================================== ========================================
-flat timing    ``make check-flat-timing`` setup and hold slack not negative in     PASS: worst setup +3.5 ps, worst hold
-                                          ``func`` and ``shift`` at SS and FF,     +9.7 ps over both modes at SS and FF
+flat timing    ``make check-flat-timing`` setup and hold slack not negative in     PASS: worst setup +30.2 ps, worst hold
+                                          ``func`` and ``shift`` at SS and FF,     +9.5 ps over both modes at SS and FF
                                           every loaded net annotated
-scan shift     ``make check-scan-shift``  every bit of a random pattern arrives at PASS: 96 chains of 370 to 398 flops,
+scan shift     ``make check-scan-shift``  every bit of a random pattern arrives at PASS: 96 chains of 374 to 398 flops,
                                           each of the 96 ``scan_out`` ports after  6,144 bits
                                           the chain's length, with the chain's
                                           inversion, and no output is known
                                           earlier
-four-state     ``make check-four-state``  after both resets at their minimum       PASS on the RTL and on the routed
-                                          length from an unknown start,            netlists: control outputs known in 439
-                                          ``gram_ready``, ``mf_ready``,            core and 36 ring samples, ``scan_out``
-                                          ``sym_valid`` and the ring outputs are   known after 520 shifts
-                                          known, and ``scan_out`` is known after
-                                          520 shifts
+four-state     ``make check-four-state``  after the start-up's resets from an      PASS on the RTL and on the routed
+                                          unknown start, ``gram_ready``,           netlists: control outputs known in 400
+                                          ``mf_ready``, ``sym_valid`` and the      core and 33 ring samples, ``scan_out``
+                                          ring outputs are known, and              known after 520 shifts
+                                          ``scan_out`` is known after 520 shifts
 clock report   ``make check-clocks``      utilization and the latency of every     PASS: both levels and 6 clock latencies
                                           clock at SS and FF are reported for both at SS and FF reported
                                           levels
-threshold mix  ``make check-vt``          SLVT at most 25% of the cells of each    PASS: largest share 5.87%
+threshold mix  ``make check-vt``          SLVT at most 25% of the cells of each    PASS: largest share 7.05%
                                           level and of the whole
-static drop    ``make check-ir``          tile at most 1%, top at most 2%,         PASS: tile 0.16%, top 1.91%, together
-                                          together at most 3% of 630 mV            2.07% (sign-off's figures)
+static drop    ``make check-ir``          tile at most 1%, top at most 2%,         PASS: tile 0.19%, top 1.90%, together
+                                          together at most 3% of 630 mV            2.10% (sign-off's figures)
 loop bound     ``make check-loop``        the workload run passes with the loop    PASS: 64 subcarriers, 1,536 iterate
                                           assertions on, none fires, and each was  writes, no assertion fired, 24.000
                                           exercised                                cycles a vector
-slice distance ``make check-slice``       every slice register within 2 um of its  PASS: 1,979 registers, farthest 1.242 um
+slice distance ``make check-slice``       every slice register within 2 um of its  PASS: 1,979 registers, farthest 1.134 um
                                           site, in the flow's report and in the
                                           layout
 ============== ========================== ======================================== ========================================
@@ -81,12 +80,16 @@ of the kit's cell models under the LVT and SLVT names. Verilator was not used
 for netlists, because with these models a three-flop shift register passed its
 input straight to its output.
 
-**Four-state.** Both reset pins are low from time 0 until just after the
-fourth rising edge of their own clock, and every input is held at a known
-value. An earlier netlist run failed: the core left reset about 25 ns before
-the ring node entered it, and the core's weight fetch sampled an unknown
-acknowledge. The core now holds its fetch off while the ring reset pin is low
-and for 63 core cycles after it rises, and the run passes.
+**Four-state.** Both reset pins are low together from time 0, as the
+start-up asks: the ring pin until just after the fourth rising edge of
+``ring_clk``, the core pin until the next core edge after that. Every input is
+held at a known value. The core's outputs are sampled from the rise of its
+pin, the ring outputs from the third ring edge after the ring pin rises, where
+the node leaves reset: the node sets them low only in a reset of the whole
+block, two ring cycles after it has seen both pins low, so they have no value
+at the rise of the pin. The core holds its weight fetch off while the ring
+reset pin is low and for 63 core cycles after it rises, so it never samples
+the node's unknown acknowledge.
 
 **Static drop.** Sign-off's figure is taken where its report has one for the
 level (``build/signoff/LEVEL/report.json``), as a share of the 630 mV supply

@@ -97,9 +97,11 @@ the table takes effect for vectors admitted after the fetch
 
 The master keeps strobe changes at least 8 ring_clk cycles apart, the bytes of
 a frame 8 to 12 cycles apart and at least 40 cycles between frames. A node
-passes a byte on 3 or 4 ring cycles after it arrives and can shorten the
+changes its outputs at the third rising edge of ring_clk after its input
+strobe changes, or the fourth where the synchronizer resolves late, so it
+passes a byte on two to four ring cycles after it arrives and can shorten the
 spacing by one cycle, so with four nodes every byte still stands for at least
-four cycles at the last node, and a byte returns to the master 12 to 16 ring
+four cycles at the last node, and a byte returns to the master 8 to 16 ring
 cycles after it reached the first node. A ring with more nodes needs one more
 cycle of spacing at the master for each further node. The instances may run
 on different phases of the 100 MHz ring clock. A node samples its input byte
@@ -119,7 +121,7 @@ Clocks
      - uncertainty
      - relation
    * - ``core_clk``
-     - 889 ps (1.125 GHz)
+     - 889 ps (1.125 GHz); any period up to 20 ns
      - 10 ns (100 MHz)
      - 27 ps setup, 8 ps hold
      - asynchronous to ``ring_clk``
@@ -160,9 +162,11 @@ synchronizer and one more register in its own domain and then acts as a
 synchronous reset, so its clock must run while the pin is low. The logic of a
 domain is in reset from the third rising edge of its clock after the pin falls
 until the third rising edge after it rises. Every output leaves a register,
-or on the symbol port a multiplexer whose select is a register, so the outputs
-that a reset clears take their reset values one edge later, at the fourth
-rising edge after the pin falls.
+or on the symbol port a multiplexer whose select is a register. The registers
+behind ``gram_ready``, ``mf_ready`` and ``sym_valid`` take their reset from the
+second synchronizer stage, one edge earlier, so these outputs are low from the
+third rising edge after the pin falls, the edge at which the logic enters
+reset.
 
 ============== ======== ============================ ================================
 reset          domain   minimum time low             clears
@@ -171,12 +175,25 @@ reset          domain   minimum time low             clears
                                                      pipelines, output queue, port
                                                      state, the core's weight table
 ``ring_rst_n`` ring     4 ring_clk cycles (40 ns)    the ring node: registers, frame
-                                                     state, outputs
+                                                     state
 ============== ======== ============================ ================================
 
 The minimum lengths cover the synchronizer and one edge in reset, and no
-shorter pulse is supported. The resets may be applied alone or together and
-in any order. Neither clears the SRAM contents.
+shorter pulse is supported. At power-up both resets are low together for at
+least four ring_clk cycles (Start-up); after that either may be applied alone,
+and both in any order. Neither clears the SRAM contents.
+
+The ring node's outputs change only when it forwards a byte. A ring reset
+leaves them as they were at the third ring edge after the pin fell, so it
+sends no byte downstream. Only a reset of the whole block sets them low: the
+node, while in reset, also takes ``core_rst_n`` through a synchronizer of its
+own (``u_ring_node.u_core_pin_sync``), and where that pin has been low for two
+ring cycles on end with the node in reset, both outputs go low before the node
+leaves reset. That gives them a value at power-up. With both pins low together
+for four ring cycles or more this always happens; with a core reset shorter
+than one ring cycle, as at its minimum length, it never does. A fall of
+``ring_strobe_out`` is a byte to a next node that is not in reset, so such a
+reset of both pins is meant for the whole ring.
 
 The core also watches the ``ring_rst_n`` pin through a synchronizer of its
 own (``u_ring_node.u_ring_pin_sync``). It starts no weight fetch, and drops
@@ -190,8 +207,8 @@ Start-up
 
 The normal start-up of an instance is:
 
-#. Run both clocks and hold both resets low for at least their minimum
-   lengths.
+#. Run both clocks and hold both resets low together for at least four
+   ring_clk cycles.
 #. Release the resets, in either order.
 #. Over the ring, write the nine weights of the carrier and commit them.
 #. Load a Gram bank, from address 0 to the beat that carries ``gram_last``.
@@ -205,7 +222,8 @@ admitted.
 Ports during and after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives each port under one reset alone. The figures of 74 and 108
+The table gives each port under one reset alone. "In reset" for the core's
+ports starts at the third rising edge after the pin falls. The figures of 74 and 108
 cycles come from the testbench's ``core_reset`` run and its checks
 (`Farsund-DET verification`, sections Checks in every run and Results).
 
@@ -223,7 +241,7 @@ cycles come from the testbench's ``core_reset`` run and its checks
    * - ``mf_ready``
      - Low in reset, and after it until the core holds a valid table. The
        fetch starts 63 cycles after the reset ends, so ``mf_ready`` stays low
-       for at least 74 cycles (108 in the ``core_reset`` run). If the node's
+       for at least 74 cycles at 889 ps (108 in the ``core_reset`` run). If the node's
        table is not valid, it stays low until the next commit. The port then
        discards beats until one with ``mf_beat`` = 0.
      - Unchanged while the core holds a table. A fetch under way is dropped
@@ -238,16 +256,21 @@ cycles come from the testbench's ``core_reset`` run and its checks
      - Unchanged.
    * - ``ring_strobe_out``, ``ring_data_out``
      - Unchanged. The node goes on forwarding.
-     - Low in reset. A strobe that was high falls when the reset takes
-       effect. After the reset, bytes are forwarded as before.
+     - Unchanged in reset: they keep the values that they had at the third
+       ring edge after the pin fell, until the node forwards its next byte
+       after the reset. With ``core_rst_n`` also low for more than one ring
+       cycle, both go low in reset (section Resets).
    * - ``ring_strobe_in``, ``ring_data_in``
      - Taken as before. Writes and commits are kept by the node and fetched
        after the reset.
-     - Ignored in reset, so bytes that arrive then are lost. The next strobe
-       change after the reset starts a new frame.
+     - Ignored in reset, so bytes that arrive then are lost. A level held
+       through the reset is no byte. A strobe change that reaches the node in
+       the last two ring cycles before it leaves reset may be lost or may
+       start a new frame; an earlier one is lost, and a later one starts a
+       new frame.
 
-Transfers offered in the two cycles between ``core_rst_n`` falling and the
-core entering reset can be accepted and are then lost, so the SoC should stop
+Transfers at the first three rising edges after a reset pin falls can be
+accepted and are then lost, so the SoC should stop
 offering transfers when it asserts the reset. Beat pairs accepted shortly
 before the pin falls may or may not reach the SRAM, and words that a load
 leaves unwritten keep their old contents. The first load after a core reset
@@ -258,13 +281,8 @@ software writes and commits a table again. The core goes on detecting with
 its copy. Until the node is written again, a core reset leaves ``mf_ready``
 low until the next commit.
 
-Note that the fall of ``ring_strobe_out`` at a ring reset is a strobe change
-to the next node, which takes it as a byte of value 0x00. With the ring idle
-that byte starts a frame that no further byte completes. If the reset cuts a
-frame after its first two bytes, the byte of 0x00 can complete that frame as
-a write of 0x00 to a register of a node downstream. The master should
-therefore keep the ring idle from before a ring reset until 40 ring cycles
-after it ends, or write the downstream nodes again afterwards.
+A ring reset sends no byte downstream. A frame that it cuts is lost, so the
+master should send that frame again after the reset.
 
 Port timing
 -----------
@@ -561,9 +579,14 @@ those registers for each row of tiles would, from the floorplan, save only 8
 to 16% of an operand net's wire, about 600 repeaters, for about 440 more flops
 on an ungated clock, so they are not made.
 
-**Ring reset.** A ring reset can send one byte of 0x00 downstream, as the
-section Ports during and after a reset describes, and no test covers that
-case.
+**Ring reset together with a long core reset.** Where ``core_rst_n`` is low
+for more than one ring cycle while the ring node is in reset, both ring outputs
+go low, as they must at power-up (section Resets). A fall of
+``ring_strobe_out`` then reaches the next node as a byte of 0x00 unless that
+node is in reset too, so a reset of both pins of that length should reset the
+whole ring. No four-state design can both give the outputs a value at power-up
+and keep them through every later reset of both pins, since a later reset can
+look to the node exactly as the power-up does.
 
 Hand-off views
 --------------
@@ -634,8 +657,9 @@ clock pin's driver into every arc and a reader adds that driver again at the
 model's pin. The top's models hold each tile by the tile's model of the same
 mode and corner. A model must be read with the SDC file of its own mode and
 corner. The top was laid out and signed off with the layout flow's own tile
-views, which are written on its own extraction with the functional
-constraints and are not handed off.
+views, which are written on its own extraction, with the kit's rules and
+the resistance of each cut as here, and the functional constraints, and are
+not handed off.
 
 The models are written by the layout tool. OpenROAD's writer leaves the
 constraints' derates out of every arc (its tables came out the same with the

@@ -15,7 +15,8 @@ Every output but those of the symbol port comes straight from a register.
 ``sym_valid``, ``sym_data``, ``sym_beat`` and ``sym_tag`` leave through a 2:1
 multiplexer whose select is a register, so no logic from any input reaches
 them within the cycle. ``sym_ready`` enters exactly one register beside its
-pin.
+pin. A sender may lower valid, or change the data, in any cycle in which its
+beat is not taken.
 
 Data formats
 ------------
@@ -41,7 +42,8 @@ Clocks and resets
 ============ ====== ================================================================
 port         dir    description
 ============ ====== ================================================================
-core_clk     in     core clock, 1.125 GHz (889 ps); 100 MHz in scan shift
+core_clk     in     core clock, any period from 889 ps (1.125 GHz) to 20 ns in the
+                    functional mode; 100 MHz in scan shift
 core_rst_n   in     core reset, active low, asynchronous at the pin
 ring_clk     in     ring clock, 100 MHz, asynchronous to core_clk
 ring_rst_n   in     ring reset, active low, asynchronous at the pin
@@ -57,7 +59,7 @@ reset      minimum assertion               clears
 ========== ============================== ===========================================
 core_rst_n 4 core_clk cycles (3.6 ns)      sequencer, slots, bank states, pipelines,
                                            output queue, port state, weight shadow
-ring_rst_n 4 ring_clk cycles (40 ns)       ring node: registers, frame state, outputs
+ring_rst_n 4 ring_clk cycles (40 ns)       ring node: registers, frame state
 ========== ============================== ===========================================
 
 The minimum lengths cover the synchronizer (two edges to capture, one to
@@ -65,6 +67,9 @@ distribute) and one edge in reset. No pipeline or handshake needs more,
 because every valid bit has a synchronous reset and the weight handshake
 recovers from either side alone (see Weight table below). The SRAM contents
 are not cleared by either reset.
+
+At power-up both resets are low together for at least four ring_clk cycles.
+After that either may be applied alone, and both in any order.
 
 A core reset alone:
 
@@ -79,22 +84,29 @@ A core reset alone:
   has arrived.
 
 A ring reset alone clears the ring node. The node forwards nothing while in
-reset (``ring_strobe_out`` and ``ring_data_out`` are low), so a frame that is
-passing through is lost downstream. The core keeps its copy of the weights and
-goes on detecting. The table in the node is invalid until software writes it
-again and commits it.
+reset: ``ring_strobe_out`` and ``ring_data_out`` keep the values that they had
+at the third rising edge of ``ring_clk`` after the pin fell until the node
+forwards its next byte after the reset, so the reset sends no byte downstream,
+and a frame that is passing through is lost downstream. The core keeps its
+copy of the weights and goes on detecting. The table in the node is invalid
+until software writes it again and commits it. A strobe change that reaches
+the node in the last two ring_clk cycles before it leaves reset may be lost or
+may start a new frame; an earlier one is lost, and a later one starts a new
+frame.
 
-Note that the reset can also send one byte downstream. Where
-``ring_strobe_out`` was high, its fall on entering reset is a strobe change,
-which the next node takes as a byte of 0x00. If a write frame was cut after
-its second byte, that byte completes it, and the register it addresses in a
-node further down is written with 0x00. The ring must therefore be idle from
-before a ring reset until 40 ring cycles after it ends, or the nodes further
-down must be written again. No test covers this case.
+Where ``core_rst_n`` is also low for more than one ring_clk cycle while the
+node is in reset, the block is being reset as a whole, as at power-up, and
+both ring outputs go low before the node leaves reset. With both pins low
+together for four ring_clk cycles or more they always do; with a core reset
+shorter than one ring_clk cycle, such as one at its minimum length, they keep
+their values. A fall of ``ring_strobe_out`` is a byte to a next node that is
+not in reset, so a reset of both pins together of that length is meant for
+the whole ring.
 
-``gram_ready`` and ``mf_ready`` are low in reset. Transfers offered in the
-two cycles between a reset pin falling and the logic entering reset can be
-accepted and are then lost with the rest of the state.
+``gram_ready``, ``mf_ready`` and ``sym_valid`` are low from the third rising
+edge of ``core_clk`` after ``core_rst_n`` falls. Transfers at the first three
+rising edges after a reset pin falls can be accepted and are then lost with
+the rest of the state.
 
 Gram write port (west edge)
 ---------------------------
@@ -130,7 +142,8 @@ and 2m+1 forming the 256 bits of Gram macro m. Beat 2m+1 must be the next
 beat accepted after beat 2m of the same word, and the even beat comes first.
 A beat pair is written when its odd beat is accepted. An odd beat that does
 not directly follow its own even beat is discarded, and so is an even beat
-that is not directly followed by its odd beat. The testbench asserts this
+that is not directly followed by its odd beat. A beat with ``gram_last`` ends
+the load even where this rule discards its data. The testbench asserts this
 order on its own traffic.
 
 **Readiness.** ``gram_ready`` is registered, with a two-entry skid buffer
@@ -238,9 +251,12 @@ treated as asynchronous and passes through a two-flop synchronizer.
 
 **Strobe.** Every change of ``ring_strobe_in``, rising or falling, announces
 a new byte on ``ring_data_in``. The byte must be valid when the strobe
-changes and must stay unchanged until the next change. A node changes
-``ring_strobe_out`` and ``ring_data_out`` together, three or four ring_clk
-cycles after its input strobe changes. Because every node may run on its own
+changes and must stay unchanged until the next change. A level held on
+``ring_strobe_in`` through a ring reset is no byte. A node changes
+``ring_strobe_out`` and ``ring_data_out`` together, at the third rising edge
+of ``ring_clk`` after its input strobe changes, or the fourth where the
+synchronizer resolves late, so it passes a byte on two to four ring cycles
+after it arrives. Because every node may run on its own
 phase of the ring clock, the spacing between two strobe changes can shrink
 by one cycle at each node. The master keeps consecutive strobe changes at
 least 8 ring_clk cycles apart, which holds every byte for at least four
@@ -277,9 +293,10 @@ ignore writes. A ring reset sets every register to 0.
 address      name       access description
 ============ ========== ====== =================================================
 0x00 - 0x1A  WEIGHT     rw     nine 18-bit weights, three bytes each
-0x20         CONTROL    w      bit 0: write 1 to commit the weight table
-                               (reads 0)
-0x21         STATUS     r      bit 0 TABLE_VALID, bit 1 COMMIT_PENDING
+0x20         CONTROL    w      bit 0: write 1 to commit the weight table;
+                               bits 7:1 are ignored (reads 0)
+0x21         STATUS     r      bit 0 TABLE_VALID, bit 1 COMMIT_PENDING; bits
+                               7:2 read 0
 0x22         ID         r      0x46
 ============ ========== ====== =================================================
 
@@ -307,8 +324,11 @@ before then.
 A fetched table takes effect for vectors admitted after the fetch completes.
 A vector uses the table that was in effect when it was admitted for all three
 of its iterations, so changing the weights never mixes two tables inside one
-vector. The core keeps at most two tables: a new fetch waits until no vector
-admitted under the older one is still being computed. Writes and commits
+vector. The core keeps at most two tables: a new fetch waits until every
+vector admitted under the older one has read its weights for iteration 3.
+Unless it waits for the older table's vectors or for the 63 cycles after a
+reset, a fetch completes within 7 ring_clk cycles and 12 core_clk cycles
+after the node takes the commit. Writes and commits
 while the core is in reset are kept by the node and fetched after the reset.
 
 Scan

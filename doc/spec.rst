@@ -165,7 +165,18 @@ Clocks and resets
 ``core_clk`` runs at 889 ps in functional mode and 10 ns in scan shift.
 ``ring_clk`` runs at 10 ns and is asynchronous to ``core_clk``. Each reset
 pin is synchronized by ``det_sync`` in its own domain and used as a
-synchronous reset; ASAP7 scan flops have no asynchronous reset.
+synchronous reset; ASAP7 scan flops have no asynchronous reset. The third
+register after each pin (``core_reset_n``, ``ring_reset_n``) puts the logic of
+its domain in reset from the third edge after the pin falls. The registers
+behind ``gram_ready``, ``mf_ready`` and ``sym_valid`` also clear on the second
+stage (``core_reset_sync``), so these outputs are low from that same edge.
+
+The ring outputs change only when the node forwards a byte, so no reset sends
+a byte downstream, with one exception that gives them a value at power-up:
+the node takes ``core_rst_n`` through its own synchronizer
+(``u_ring_node.u_core_pin_sync``), and where it has been in reset with that
+pin low at two ring edges on end, it sets both outputs low while still in
+reset.
 
 The only crossings between the two clocks are the weight fetch:
 

@@ -131,10 +131,12 @@ unknown outputs                           none on ``gram_ready``, ``mf_ready``, 
                                           ``sym_tag`` or ``sym_data`` with ``sym_valid``, or on
                                           the ring outputs after the first ring reset
 core reset                                ``gram_ready``, ``mf_ready`` and ``sym_valid`` low from
-                                          the fourth rising edge after ``core_rst_n`` falls to
+                                          the third rising edge after ``core_rst_n`` falls to
                                           the second after it rises
-ring reset                                ``ring_strobe_out`` and ``ring_data_out`` low over the
-                                          same edges of ``ring_clk``
+ring reset                                after the start-up, ``ring_strobe_out`` and
+                                          ``ring_data_out`` unchanged from the fourth rising edge
+                                          of ``ring_clk`` after ``ring_rst_n`` falls to the second
+                                          after it rises, as they were at the third
 ``mf_ready`` after a core reset           low for the first 74 cycles after the reset ends
                                           (see below)
 ``gram_ready`` after a core reset         high within 4 cycles after the reset ends
@@ -324,7 +326,7 @@ run              what it does
                  then 0 to 3 cycles at random, at the full rate and sparse
 ``held_reset``   a core reset while beat 0, 3 or 7 is held with ``sym_ready`` low,
                  for 2, 3 or 7 cycles and then 4; the held beat stays for two edges
-                 after the pin falls and is gone from the fourth, ``sym_valid`` stays
+                 after the pin falls and is gone from the third, ``sym_valid`` stays
                  low through the third edge after the pin rises, and the first result
                  after the reset is that of the first vector admitted after it
 ================ =====================================================================
@@ -451,6 +453,14 @@ out of ``fetch_start`` in a copy of ``det_ring_node``)  of A computed partly or 
                                                         first vector on C admitted in cycle 407
 ``table_wait`` at 889 ps (``+wait_period_ns=0.889``)    ``table_wait``: C committed after the bound,
                                                         no STATUS read before it, no vector on C
+the 1.3 RTL, whose port registers cleared one edge     ``core_reset``, ``banks``, ``ring``, ``resets``,
+after the logic entered reset                           ``fetch_guard``: ``gram_ready``, ``mf_ready``,
+                                                        ``sym_valid`` high in reset; ``held_reset``
+                                                        (symbol port bench): ``sym_valid`` high three
+                                                        edges after the pin fell
+the 1.3 RTL, whose ring node cleared its outputs in     ``ring_reset``, ``resets``, ``fetch_guard``:
+reset                                                   ``ring_strobe_out`` and ``ring_data_out``
+                                                        changed in reset
 ======================================================= ============================================
 
 Surviving mutants
@@ -526,16 +536,14 @@ bench's bound on the time for which a vector is still being computed ends
 where its third visit begins. A core that fetched during the last vector's
 third visit, after that vector had taken its weights, would therefore pass.
 
-The bench sets no upper bound on the time from a commit to the new table,
-because the interface gives none. It checks only that a table is taken
-within the range of candidates and never before its commit.
+The bench does not check the interface's bound on the time from a commit to
+the new table. It checks only that a table is taken within the range of
+candidates and never before its commit.
 
-Transfers offered in the two cycles between a core reset pin falling and the
-logic entering reset are not tested: the bench stops offering at the pin.
+Transfers at the first three rising edges after a core reset pin falls are
+not checked for their outcome, since the interface lets them be lost.
 
-The interface does not say whether a node that leaves reset with
-``ring_strobe_in`` high takes that level as a change. The bench takes it as no
-change, as the interface counts only changes of the strobe, and the
+A level held on ``ring_strobe_in`` through a ring reset is no byte, and the
 ``ring_reset`` run sends its first frame after the reset with the strobe left
 high.
 
