@@ -184,3 +184,9 @@ sources.VSS = [
 top = "sym_port_tb"
 files = ["tb/det_ref_pkg.sv", "tb/det_core_agent.sv", "tb/det_ring_master.sv", "tb/sym_port_tb.sv"]
 plusargs = ["+test=toggle", "+test=beat_stall", "+test=held_reset"]
+
+# the ring node leaving a reset of the whole block, with a read of ID at each quarter-cycle offset from the ring pin's rise
+[[extra_bench]]
+top = "ring_block_reset_tb"
+files = ["tb/det_ring_master.sv", "tb/ring_block_reset_tb.sv"]
+plusargs = ["+test=block_reset"]
