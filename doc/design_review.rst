@@ -314,7 +314,7 @@ trials are recorded in run r24, and the release run is r26.
        of the comparison with that reason. A buffer at each clock pin brought
        the tile within 0.5 ps. The top's pins stand on die edges without
        rows, 71 um from their first cells, and its models read ports up to
-       4.69 ps better than the netlist; the check holds the top to 5.0 ps
+       4.43 ps better than the netlist (r27); the check holds the top to 5.0 ps
        and lists every port beyond 0.5 ps, and the aim is open.
      - The hand-off check, its damaged copies (one with an optimistic
        model) and the comparison in r26.

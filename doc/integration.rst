@@ -20,8 +20,10 @@ revision 1.2, which holds every pin to 227 ps of transition and whose tile and
 top were both laid out anew; its layouts are those of runs r20 (tile) and r21
 (top), byte for byte. Run r25 signed off the layouts of revision 1.3, whose
 chains follow the clock trees and whose clocks schedule the SRAMs and the
-input port registers ahead, and run r26 is its release run. The table gives
-revision 1.3. Figures that rest on the SRAM views are estimates (see Open
+input port registers ahead, and run r26 is its release run. Run r27 signed
+off the layouts of revision 1.4, whose top was laid out anew from the RTL
+with the reset mends and whose tile is that of 1.3 byte for byte, and run
+r28 is its release run. The table gives revision 1.4. Figures that rest on the SRAM views are estimates (see Open
 caveats).
 
 .. list-table::
@@ -38,27 +40,27 @@ caveats).
      - 58.212 x 69.120 um
      - r12
    * - setup slack at SS
-     - +39.1 ps top, +37.4 ps tile
-     - r25
+     - +56.0 ps top, +37.4 ps tile
+     - r27
    * - hold slack at FF
-     - +8.37 ps top, +10.2 ps tile
-     - r25
+     - +10.2 ps top, +10.2 ps tile
+     - r27
    * - flat timing of both levels (own check)
-     - +30.2 ps setup, +9.2 ps hold
-     - r25
+     - +30.2 ps setup, +9.5 ps hold
+     - r27
    * - throughput on the workload
      - one vector per 24 core cycles (46.9 M vectors per second)
-     - r25
+     - r27
    * - cells
-     - 30,061 in the spine, 17,765 in each tile
-     - r25
+     - 29,939 in the spine, 17,765 in each tile
+     - r27
    * - power on the workload at SS
-     - 141.4 mW (estimate), of it 114.4 mW in the SRAMs, 15.2 mW in the
-       tiles and 11.8 mW in the top's own logic
-     - r25
+     - 141.7 mW (estimate), of it 114.4 mW in the SRAMs, 15.2 mW in the
+       tiles and 12.2 mW in the top's own logic
+     - r27
    * - static IR drop
      - 1.90% top, 0.19% tile (estimate)
-     - r25
+     - r27
 
 On the SoC
 ----------
@@ -144,11 +146,11 @@ buffer at its pin, and each tile's tree starts at a buffer beside its clock
 pin. Some branches are scheduled apart from the balance of the taps: the
 Gram SRAMs' clocks come about 50 ps and the register files' about 100 ps
 ahead of their taps at SS, and the Gram and MF input port registers about
-20 ps ahead (`Farsund-DET specification`, section Clock schedule). At SS the mean latency of ``core_clk`` at the top's
-registers is 480.9 ps with 46.4 ps of skew, and the registers on port paths
-lie within 18.3 ps of their mean at SS, 16.2 ps at TT and 16.9 ps at FF,
-against sign-off's bound of 44.45 ps (r25). The tile's own tree adds
-167.5 ps with 7.2 ps of skew (r25). The Liberty views carry these latencies.
+20 ps ahead (`Farsund-DET specification`, section Clock schedule). In
+sign-off's figures the mean latency of ``core_clk`` at the top's registers is
+452.5 ps with 45.1 ps of skew, and the registers on port paths lie within
+21.6 ps of their mean, against sign-off's bound of 44.45 ps (r27). The tile's
+own tree adds 167.5 ps with 7.2 ps of skew (r27). The Liberty views carry these latencies.
 
 The only crossing between the clocks is the weight fetch, a four-phase
 handshake with two-flop synchronizers and a snapshot that is held stable while
@@ -467,13 +469,13 @@ the top and 1% inside a tile, because their drops add.
      - measured
    * - ``farsund_det``
      - 2%
-     - 1.87% on ``VDD``, 1.90% on ``VSS`` (r25)
+     - 1.87% on ``VDD``, 1.90% on ``VSS`` (r27)
    * - ``det_tile``, with ideal supplies at its M6 pins
      - 1%
-     - 0.19% (1.2 mV) (r25)
+     - 0.19% (1.2 mV) (r27)
    * - both, added by the own check
      - 3%
-     - 2.10% (r25)
+     - 2.10% (r27)
 
 Sign-off's power analysis runs in the functional mode at SS with the activity
 of the testbench's workload run, in which all four sequencer positions are
@@ -493,11 +495,11 @@ In the split of the top's figure below, the sixteen tiles are taken at
 =========================================== ========================= =====
 figure                                      value                     run
 =========================================== ========================= =====
-``farsund_det`` on the workload, in all     141.4 mW (estimate)       r25
-the SRAMs, Liberty power and allowance      62.4 + 52 = 114.4 mW      r25
-the sixteen tiles                           16 x 0.949 = 15.2 mW      r25
-the top's own logic                         11.8 mW                   r25
-``det_tile`` on its own workload            0.949 mW                  r25
+``farsund_det`` on the workload, in all     141.7 mW (estimate)       r27
+the SRAMs, Liberty power and allowance      62.4 + 52 = 114.4 mW      r27
+the sixteen tiles                           16 x 0.949 = 15.2 mW      r27
+the top's own logic                         12.2 mW                   r27
+``det_tile`` on its own workload            0.949 mW                  r27
 =========================================== ========================= =====
 
 The SRAM views carry no power of a real array, so every figure that includes
@@ -514,7 +516,7 @@ clock tree, leaf buffer by leaf buffer, and ends each chain on the leaf whose
 clock comes nearest the mean of its registers. The order of the flops along
 a chain therefore follows the tree, not the floorplan, and the pattern
 generator must take it from the routed netlists. No chain has a lock-up
-latch. The chain lengths come from the flow's chain reports of the r25
+latch. The chain lengths come from the flow's chain reports of the r27
 layouts.
 
 ================================ ============ ======================= =============
@@ -524,7 +526,7 @@ chains                           clock        flops                   where
 5k + 4 (k = 0 to 15)             core_clk     397 each                tile k
 80 to 93                         core_clk     396 each                top
 94                               core_clk     384                     top
-95                               ring_clk     370                     top
+95                               ring_clk     374                     top
 ================================ ============ ======================= =============
 
 Shift runs both clocks at 100 MHz with ``scan_en`` high. The longest chain
@@ -547,8 +549,8 @@ inverters is odd. The project's scan shift check traces each chain through the
 routed netlists of both levels, takes that parity from the trace and expects
 the pattern at ``scan_out`` inverted where it is odd (`Project checks`,
 section Notes). The pattern generator must take the same parity from the
-routed netlist. The check passed on the layouts of r25 with 96 chains
-of 370 to 398 flops and 6,144 bits.
+routed netlist. The check passed on the layouts of r27 with 96 chains
+of 374 to 398 flops and 6,144 bits.
 
 Open caveats
 ------------
@@ -572,9 +574,9 @@ nothing to do. No crosstalk delay or noise analysis is part of sign-off.
 Timing counts the coupling capacitance of the SPEF as load, but no delay
 change or glitch from switching neighbours.
 
-**Repeaters on the broadcast.** The repairs placed 15,038 repeaters at the
-top, 7,716 of them behind the 2,893 outputs of the broadcast registers, which
-drive x(i-1), the weights, y and x(i-2) to tiles in both rows (r25). Copies of
+**Repeaters on the broadcast.** The repairs placed 14,708 repeaters at the
+top, 7,705 of them behind the 2,893 outputs of the broadcast registers, which
+drive x(i-1), the weights, y and x(i-2) to tiles in both rows (r27). Copies of
 those registers for each row of tiles would, from the floorplan, save only 8
 to 16% of an operand net's wire, about 600 repeaters, for about 440 more flops
 on an ungated clock, so they are not made.
@@ -676,7 +678,7 @@ resolved and read. Integration must do the same, or read the shift mode with
 the gates' test enable free.
 
 The tile's slice report shows every one of the 1,979 slice registers within
-2 um of its site, the farthest at 1.134 um (r25).
+2 um of its site, the farthest at 1.134 um (r27).
 
 Reading the hand-off
 ~~~~~~~~~~~~~~~~~~~~
@@ -718,44 +720,45 @@ raised by 400 ps, and the top's FF model with the clock-to-output delays of
 ``make handoff-compare`` sets the netlist's figures beside sign-off's, and each
 model's worst port slacks beside its netlist's.
 
-Worst slack in ps from the hand-off of the r25 layouts, with sign-off's
+Worst slack in ps from the hand-off of the r27 layouts, with sign-off's
 beside it:
 
 =========================== ========= =========
 check                       hand-off  sign-off
 =========================== ========= =========
-top, func, SS setup         +39.09    +39.09
-top, func, FF hold          +8.37     +8.37
-top, shift, SS setup        +7496.14  +7496.14
-top, shift, FF hold         +8.37     +8.37
+top, func, SS setup         +55.99    +56.00
+top, func, FF hold          +10.17    +10.17
+top, shift, SS setup        +7501.26  +7501.26
+top, shift, FF hold         +10.17    +10.17
 tile, func, SS setup        +37.44    +37.44
 tile, func, FF hold         +10.24    +10.24
 tile, shift, SS setup       +5718.48  +5718.48
 tile, shift, FF hold        +10.24    +10.24
 =========================== ========= =========
 
-The netlist read from the hand-off agrees with sign-off on every figure.
+The netlist read from the hand-off agrees with sign-off on every figure
+within 0.01 ps.
 
 Models against the netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Slack is the worst over the port paths, and the difference is the largest by
-which a port reads better in the model, on the r25 layouts. The shift mode
+which a port reads better in the model, on the r27 layouts. The shift mode
 gives the same differences.
 
-=========== ====== ====== ========= ========= ========================== ========
-level       corner check  model     netlist   largest difference         ports
-                          (func)    (func)                               over 0.5
-=========== ====== ====== ========= ========= ========================== ========
-top         SS     setup  +41.46    +39.09    +2.42 at ``mf_beat[1]``    228
-top         SS     hold   +37.94    +34.39    +4.69 at ``scan_in[95]``   243
-top         FF     setup  +151.05   +148.73   +2.37 at ``mf_beat[1]``    226
-top         FF     hold   +17.74    +16.15    +2.51 at ``scan_in[95]``   227
-tile        SS     setup  +251.99   +251.88   +0.18 at ``scan_in[0]``    0
-tile        SS     hold   +18.84    +19.03    +0.25 at ``bcast_y[31]``   0
-tile        FF     setup  +371.33   +371.25   +0.25 at ``res_data[2]``   0
-tile        FF     hold   +13.86    +13.95    +0.22 at ``bcast_y[31]``   0
-=========== ====== ====== ========= ========= ========================== ========
+=========== ====== ====== ========= ========= ============================= ========
+level       corner check  model     netlist   largest difference            ports
+                          (func)    (func)                                  over 0.5
+=========== ====== ====== ========= ========= ============================= ========
+top         SS     setup  +58.80    +55.99    +2.81 at ``sym_ready``        246
+top         SS     hold   +33.46    +31.16    +4.43 at ``ring_data_in[4]``  212
+top         FF     setup  +161.78   +159.12   +2.74 at ``gram_data[96]``    237
+top         FF     hold   +14.65    +13.47    +2.69 at ``scan_out[90]``     206
+tile        SS     setup  +251.99   +251.88   +0.18 at ``scan_in[0]``       0
+tile        SS     hold   +18.84    +19.03    +0.25 at ``bcast_y[31]``      0
+tile        FF     setup  +371.33   +371.25   +0.25 at ``res_data[2]``      0
+tile        FF     hold   +13.86    +13.95    +0.22 at ``bcast_y[31]``      0
+=========== ====== ====== ========= ========= ============================= ========
 
 **Reset pins.** At the top, ``core_rst_n`` and ``ring_rst_n`` are bounded by a
 maximum delay of one period that ignores the clock latency. A model's arc

@@ -342,6 +342,31 @@ lost), one not reset with the core and one reset two edges early
 ``make check-sym-port`` failed on a copy of the RTL whose symbol outputs
 bypass the multiplexer.
 
+Ring block reset testbench
+--------------------------
+
+``ring_block_reset_tb`` (``tb/ring_block_reset_tb.sv``, files in
+``tb/ring_block_reset_tb.f``) tests the ring node as it leaves a reset of the
+whole block. After the start-up it resets both pins together 37 times,
+releasing the ring pin 30 ns before the core pin, and each time the master
+sends a read of ID with hop count 0 whose first strobe change comes from
+28.75 ns before to 61.25 ns after the ring pin rises, a quarter ring cycle
+later at each step. Every read must come back whole (0xFF, 0x22, 0x46) or with
+its first byte lost (0x21 and the unchanged data byte), as
+`Farsund-DET interface` (section Clocks and resets) allows for the cycle in
+which that change reaches the node, and the bench also checks that no ring
+output is unknown after the start-up, that every returned byte belongs to an
+answer or to the fall of both outputs in reset, and that at least one read
+whose first change reached the node in its last two cycles in reset came back
+whole. Like the symbol port's bench, it is registered as an extra bench of
+sign-off's coverage and mutants, and it runs in under a second.
+
+Its limits: a node that left reset one edge late would pass, since its
+outcomes stay inside the two cycles that the interface allows, and so would
+one that took bytes while in a reset of the whole block, because the clear
+then wins and the frame state times out again. It runs one node with hop
+count 0 and the ring pin released first, and no ring reset alone.
+
 Running
 -------
 
@@ -406,10 +431,12 @@ and 98.5% of branches (268 of 272). No input reaches the four that are left:
   256 of its Q9.15 format: y_k is below 1, and each of the 15 products that
   are summed is at most 4 per part, as A is below 1 and x below 2.
 
-Sign-off's mutant check caught 28 of 30 mutants overall and 16 of 20 in
-control logic. One more, a lane clock gate of tile 7 held open, was set
-aside and redrawn under its rule. The
-six survivors are below, and none of them can be seen at the ports.
+Sign-off's mutant check of the top caught 28 of 30 mutants overall and 15 of
+20 in control logic with the design's bench alone (r27). One more, a lane
+clock gate of tile 7 held open, was set aside and redrawn under its rule.
+The seven survivors are below. Six of them cannot be seen at the ports. The
+seventh is caught by the ring block reset bench, which like the symbol port's
+counts in sign-off's mutants only outside a release run.
 
 Checks seen to fail
 -------------------
@@ -453,7 +480,7 @@ out of ``fetch_start`` in a copy of ``det_ring_node``)  of A computed partly or 
                                                         first vector on C admitted in cycle 407
 ``table_wait`` at 889 ps (``+wait_period_ns=0.889``)    ``table_wait``: C committed after the bound,
                                                         no STATUS read before it, no vector on C
-the 1.3 RTL, whose port registers cleared one edge     ``core_reset``, ``banks``, ``ring``, ``resets``,
+the 1.3 RTL, whose port registers cleared one edge      ``core_reset``, ``banks``, ``ring``, ``resets``,
 after the logic entered reset                           ``fetch_guard``: ``gram_ready``, ``mf_ready``,
                                                         ``sym_valid`` high in reset; ``held_reset``
                                                         (symbol port bench): ``sym_valid`` high three
@@ -461,12 +488,16 @@ after the logic entered reset                           ``fetch_guard``: ``gram_
 the 1.3 RTL, whose ring node cleared its outputs in     ``ring_reset``, ``resets``, ``fetch_guard``:
 reset                                                   ``ring_strobe_out`` and ``ring_data_out``
                                                         changed in reset
+a ring node whose clear of its outputs is not limited   ``block_reset`` (ring block reset bench):
+to the node in reset (``!ring_reset_n`` taken out of    the four reads whose first strobe change
+``block_reset`` in a copy of ``det_ring_node``)         reached the node one edge before it left
+                                                        reset came back as 0x22 and 0x46
 ======================================================= ============================================
 
 Surviving mutants
 -----------------
 
-Each survivor below was run again on the first ten runs, from all ones in
+Each of the first six survivors below was run again on the first ten runs, from all ones in
 Verilator and from an unknown start in the simulator, and sign-off's mutant
 check runs it on ``table_wait`` as well. No run fails. The argument follows
 for each, that no input allowed by the interface changes a port.
@@ -526,15 +557,24 @@ x(1) also written into iterate B (``det_iter_store``)
   writes all eight words of x(2) over x(1) before either, and a slot is
   reused only after it has been drained.
 
+The reset of the whole block not limited to the node in reset (``det_ring_node``)
+  This one can be seen at the ports. The node then also clears its outputs
+  at the edge at which it leaves such a reset, so a strobe change that it
+  takes at that edge starts a frame in the node but is not passed on. The
+  fixed bench never sends a byte to that edge after a reset with the core pin
+  low for two ring cycles, but the ring block reset bench does, and four of
+  its reads come back as 0x22 and 0x46. It was not run again on the other
+  runs.
+
 Limits
 ------
 
-The rule that a new fetch waits until no vector admitted under the older of
-the two tables is still being computed is tested only at the slow core clock
-of ``table_wait``, because at 889 ps it cannot be seen at the ports. The
-bench's bound on the time for which a vector is still being computed ends
-where its third visit begins. A core that fetched during the last vector's
-third visit, after that vector had taken its weights, would therefore pass.
+The rule that a new fetch waits until every vector admitted under the older
+of the two tables has read its weights for iteration 3 is tested only at the
+slow core clock of ``table_wait``, because at 889 ps it cannot be seen at the
+ports. The bench's bound ends where the last vector's third visit begins, so
+a core that fetched during that visit, after the vector had taken its
+weights, passes, as the rule allows.
 
 The bench does not check the interface's bound on the time from a commit to
 the new table. It checks only that a table is taken within the range of

@@ -251,3 +251,12 @@ estimates and ideal clocks. Area is standard-cell area.
      - as r25
      - 0 judged markers
      - tile 2,337, top 4,384
+   * - `r27 <r27_record.rst>`_
+     - both
+     - sign-off of the 1.4 layouts with the record, own checks, hand-off
+     - 0 (tile +37.4, top +56.0)
+     - 0
+     - tile +10.2, top +10.2
+     - 220 tracks, all within free tracks; 2.1% of the die over fill
+     - 0 judged markers
+     - tile 2,337, top 4,766
