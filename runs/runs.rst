@@ -260,3 +260,12 @@ estimates and ideal clocks. Area is standard-cell area.
      - 220 tracks, all within free tracks; 2.1% of the die over fill
      - 0 judged markers
      - tile 2,337, top 4,766
+   * - `r28 <r28_release.rst>`_
+     - both
+     - release 1.4 and hand-off, SIGNOFF PASS at both levels
+     - 0 (tile +37.4, top +56.0)
+     - 0
+     - tile +10.2, top +10.2
+     - as r27
+     - 0 judged markers
+     - tile 2,337, top 4,766

@@ -21,17 +21,24 @@ pairs. The supply is left out and the signal wiring dimmed. Drawn by
 
 | release | commit | run | what it is |
 |---|---|---|---|
-| 1.4 | the commit of r28 | r28 (`runs/r28_release.rst`) | the core's ports closed from the edge at which a core reset takes effect; a ring reset sends no byte downstream; both levels extracted through one procedure that sets the cut resistances |
+| 1.4 | 6b3ce61 | r28 (`runs/r28_release.rst`) | the core's ports closed from the edge at which a core reset takes effect; a ring reset sends no byte downstream; both levels extracted through one procedure that sets the cut resistances |
 | 1.3 | 6ea12b6 | r26 (`runs/r26_release.rst`) | hold buffers taken off at their causes: chains in clock-tree order, a clock schedule for the SRAMs, the input port registers and the clock gates, tile input budgets from what the top delivers, buffers at the clock pins; hand-off models for each mode checked port by port |
 | 1.2 | 13dbcae | r22 (`runs/r22_release.rst`) | every pin held to 227 ps of transition, the top of the SRAMs' tables; write registers midway between their SRAMs; tile outputs timed at 15 fF |
 | 1.1 | 94c3da9 | r17 (`runs/r17_release.rst`) | `sym_ready` registered at its pin, symbol outputs through a multiplexer with a registered select, hold buffers behind `sym_ready` trimmed at FF |
 | 1.0 | 786bb46 | r14 (`runs/r14_release.rst`) | first release |
 
-Release 1.4 is the commit that the release run r28 took from a clean
-checkout: it signs both levels off with the release bars, passes every own
-check and writes the hand-off, which its check reads and compares
-(`runs/r28_release.rst`). Its figures below are those of run r27, which
-signed off the same layouts and recorded them (`runs/r27_record.rst`).
+Release 1.4 is commit 6b3ce61. Run r28 took it from a clean checkout,
+signed both levels off with the release bars, passed every own check, wrote
+the hand-off, which its check read and compared, and passed the lock, in 54
+minutes (`runs/r28_release.rst`):
+
+    SIGNOFF PASS det_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS farsund_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its final DEF and GDS files equal those of run r27, which signed off the
+same layouts and recorded them (`runs/r27_record.rst`), and the figures
+below are r27's. Commits after 6b3ce61 change run records and the README
+only.
 Revision 1.4 is a new run of both levels from the mended RTL, not an ECO on
 the 1.3 databases, so no ECO script or patch belongs to it.
 
