@@ -193,9 +193,10 @@ own (``u_ring_node.u_core_pin_sync``), and where that pin has been low for two
 ring cycles on end with the node in reset, both outputs go low before the node
 leaves reset. That gives them a value at power-up. With both pins low together
 for four ring cycles or more this always happens; with a core reset shorter
-than one ring cycle, as at its minimum length, it never does. A fall of
-``ring_strobe_out`` is a byte to a next node that is not in reset, so such a
-reset of both pins is meant for the whole ring.
+than one ring cycle, as one at its minimum length is where core_clk runs
+faster than 2.5 ns, it never does. A fall of ``ring_strobe_out`` is a byte to
+a next node that is not in reset, so such a reset of both pins is meant for
+the whole ring.
 
 The core also watches the ``ring_rst_n`` pin through a synchronizer of its
 own (``u_ring_node.u_ring_pin_sync``). It starts no weight fetch, and drops
@@ -261,7 +262,7 @@ cycles come from the testbench's ``core_reset`` run and its checks
      - Unchanged in reset: they keep the values that they had at the third
        ring edge after the pin fell, until the node forwards its next byte
        after the reset. With ``core_rst_n`` also low for more than one ring
-       cycle, both go low in reset (section Resets).
+       cycle, both can go low in reset (section Resets).
    * - ``ring_strobe_in``, ``ring_data_in``
      - Taken as before. Writes and commits are kept by the node and fetched
        after the reset.
@@ -583,7 +584,7 @@ on an ungated clock, so they are not made.
 
 **Ring reset together with a long core reset.** Where ``core_rst_n`` is low
 for more than one ring cycle while the ring node is in reset, both ring outputs
-go low, as they must at power-up (section Resets). A fall of
+can go low, as they must at power-up (section Resets). A fall of
 ``ring_strobe_out`` then reaches the next node as a byte of 0x00 unless that
 node is in reset too, so a reset of both pins of that length should reset the
 whole ring. No four-state design can both give the outputs a value at power-up

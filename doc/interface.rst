@@ -96,12 +96,12 @@ frame.
 
 Where ``core_rst_n`` is also low for more than one ring_clk cycle while the
 node is in reset, the block is being reset as a whole, as at power-up, and
-both ring outputs go low before the node leaves reset. With both pins low
+both ring outputs can go low before the node leaves reset. With both pins low
 together for four ring_clk cycles or more they always do; with a core reset
-shorter than one ring_clk cycle, such as one at its minimum length, they keep
-their values. A fall of ``ring_strobe_out`` is a byte to a next node that is
-not in reset, so a reset of both pins together of that length is meant for
-the whole ring.
+shorter than one ring_clk cycle (one at its minimum length is, where core_clk
+runs faster than 2.5 ns), they keep their values. A fall of
+``ring_strobe_out`` is a byte to a next node that is not in reset, so a reset
+of both pins together of that length is meant for the whole ring.
 
 ``gram_ready``, ``mf_ready`` and ``sym_valid`` are low from the third rising
 edge of ``core_clk`` after ``core_rst_n`` falls. Transfers at the first three

@@ -269,3 +269,12 @@ estimates and ideal clocks. Area is standard-cell area.
      - as r27
      - 0 judged markers
      - tile 2,337, top 4,766
+   * - `r29 <r29_reset_of_both_pins.rst>`_
+     - farsund_det
+     - RTL simulation of resets of both pins; documents corrected
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a

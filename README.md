@@ -62,9 +62,9 @@ rest of what the integrator needs in `doc/integration.rst`.
   that was high fell, which the next node took as a byte of 0x00 that could
   complete a cut write frame further down. The node's outputs now change
   only when it forwards a byte, so a ring reset leaves them as they were at
-  the third ring edge after the pin fell, alone or with a core reset at its
-  minimum length, and the rule that the ring be idle around a ring reset is
-  gone. To give them a value at power-up, a reset of the whole block (the
+  the third ring edge after the pin fell, alone or with a core reset shorter
+  than one ring cycle, and the rule that the ring be idle around a ring
+  reset is gone. To give them a value at power-up, a reset of the whole block (the
   node in reset with `core_rst_n` also low for two ring cycles on end, as at
   start-up) sets them low. At power-up both pins are now low together for at
   least four ring cycles.
@@ -117,7 +117,7 @@ sign-off's unless marked as an own check.
 | transition at every pin | 227 ps, the SRAMs' tables | met at both levels in both modes and every corner; SRAM inputs at most 142.9 ps at SS |
 | throughput | at most 24 cycles a vector | 24.000 (workload run) |
 | no transfer while the logic is in reset | the core's ports low from the third edge after `core_rst_n` falls | met in every run of the bench, on the RTL and the netlists |
-| each reset alone, in mid-traffic, and together | a ring reset sends no byte | met in the bench's `ring_reset`, `resets` and `fetch_guard` runs |
+| each reset alone, in mid-traffic, and together | a ring reset sends no byte, alone or with a core reset shorter than one ring cycle | met in the bench's `ring_reset`, `resets` and `fetch_guard` runs |
 | tile cells | about 25,000 | 16,309 at synthesis, 17,765 routed |
 | top's own cells | about 12,000 (at most 24,000) | 15,601 at synthesis, 29,939 routed |
 | tile outline | 1:1 to 1:1.4 at 58% | 58.212 x 69.120 um, 1:1.19 |
@@ -153,7 +153,7 @@ exist: nothing fails.
 Open items and known weaknesses:
 
 - A reset of both pins in which `core_rst_n` is low for more than one ring
-  cycle while the ring node is in reset sets both ring outputs low, and a
+  cycle while the ring node is in reset can set both ring outputs low, and a
   strobe that was high then falls, which a next node that is not in reset
   takes as a byte of 0x00. Only that case gives the outputs a value at
   power-up: a design that kept them through every later reset of both pins
